@@ -1,0 +1,29 @@
+# Abeam-DUE build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/abeam_due.toml
+
+.PHONY: all help bench mutants ci lock
+
+all: help
+
+help:
+	@echo "make cases        regenerate tests/cases from the reference model"
+	@echo "make model-test   reference model tests"
+	@echo "make bench        signoff lock, design and bench checks on the RTL"
+	@echo "make synth        synthesis (LANES=32 by default)"
+	@echo "make place        floorplan, grid, scan swap and placement"
+	@echo "make ci           what CI runs"
+
+-include model/model.mk
+-include flow/flow.mk
+
+# Run the bench through signoff
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Mutants and bench
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants

@@ -1,0 +1,240 @@
+Abeam-DUE specification
+=======================
+
+Abeam-DUE refines stereo disparity for one camera pair of an XR headset SoC. It takes left, right and context features for a tile of two rows by up to 128 pixels at quarter resolution, builds a four-level correlation pyramid, and runs a GRU-style update cell over every pixel for up to eight iterations. It returns one 32-bit disparity word per pixel. The block is implemented flat as one level, ``abeam_due``, on ASAP7 with a seven-metal technology derived from the kit at build time. The ports, registers and reset behaviour are given in the Abeam-DUE interface document. This document gives the function bit for bit, the schedule, the units and memories, and the floorplan and clocking.
+
+Function
+--------
+
+All values are integers. ``>>>`` is an arithmetic right shift (rounding towards minus infinity), ``sat8(v)`` clamps to -128 to 127, ``sat12(v)`` clamps to -2048 to 2047, and ``clamp(v, lo, hi)`` clamps to the range given. Features, weights, hidden state and correlation values are signed INT8.
+
+Tile and pixel numbering
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile of width W has 2W pixels. Pixel p = 128r + x in row r (0 or 1) and column x (0 to W-1) is processed in the order of r, then x. This pixel number is also the address of the pixel in the left, context, hidden, pyramid and disparity memories. Right column j (0 to W+63) of row r holds image column x0-64+j.
+
+Correlation
+~~~~~~~~~~~
+
+For every pixel p in row r, column x, and every disparity d from 0 to 63::
+
+    S(p, d) = sum over c = 0..15 of left[p][c] * right[r][x + 64 - d][c]
+    V0(p, d) = sat8(S(p, d) >>> 8)
+
+Pyramid
+~~~~~~~
+
+Level 0 has the 64 values V0. Each further level halves the one below::
+
+    V(l+1)(p, m) = (V(l)(p, 2m) + V(l)(p, 2m+1)) >>> 1       m = 0 .. (32 >> l) - 1
+
+so that level l has n(l) = 64 >> l values, 64, 32, 16 and 8.
+
+Lookup window
+~~~~~~~~~~~~~
+
+The disparity of a pixel is an unsigned 12.4 value D from 0 to 1023. Its integer part is i = D >> 4. In the first iteration D is taken as 0. For each level l and k = 0 to 8::
+
+    c = i >> l
+    w[9l + k] = V(l)(p, c - 4 + k)   if 0 <= c - 4 + k < n(l)
+              = 0                     otherwise
+
+The window w has 36 elements.
+
+Activation functions
+~~~~~~~~~~~~~~~~~~~~
+
+The sigmoid takes a 12-bit argument a (a fixed-point value a/256) and returns 0 to 256 (a value /256). With m = abs(a)::
+
+    y = 256              if m >= 1280
+      = (m >> 5) + 216   if 608 <= m < 1280
+      = (m >> 3) + 160   if 256 <= m < 608
+      = (m >> 2) + 128   if m < 256
+    sig(a) = y if a >= 0, else 256 - y
+
+The hyperbolic tangent returns -256 to 256::
+
+    tanh(a) = 2 sig(sat12(2a)) - 256
+
+Update cell
+~~~~~~~~~~~
+
+Each iteration of pixel p starts from its hidden state h (16 elements), its disparity D and its context channels ctx (16 elements). In the first iteration D = 0 and::
+
+    h[i] = sat8(tanh(2 ctx[i]) >>> 1)      i = 0 .. 15
+
+In later iterations h and D are the values that the previous iteration wrote. The update input vector x and the candidate input vector y have 60 elements each::
+
+    x = h[0..15], w[0..35], ctx[0..7]
+    y = w[0..35], ctx[0..7], rh[0..15]
+
+For each output o = 0 to 15::
+
+    ar[o] = sat12(br[o] + ((sum over i of WR[o][i] * x[i]) >>> 7))
+    az[o] = sat12(bz[o] + ((sum over i of WZ[o][i] * x[i]) >>> 7))
+    r[o]  = sig(ar[o])
+    z[o]  = sig(az[o])
+    rh[o] = (r[o] * h[o]) >>> 8
+    aq[o] = sat12(bq[o] + ((sum over i of WQ[o][i] * y[i]) >>> 7))
+    qh[o] = sat8(tanh(aq[o]) >>> 1)
+    h'[o] = sat8(h[o] + ((z[o] * (qh[o] - h[o])) >>> 8))
+
+The disparity update uses the new hidden state::
+
+    delta = bh + ((sum over i = 0..15 of WH[i] * h'[i]) >>> 10)
+    D'    = clamp(D + delta, 0, 1023)
+    U     = D' - D
+
+The iteration writes h' and the word (U, D'), with U as a 16-bit two's complement value in bits 31 to 16 and D' in bits 15 to 0. After the last iteration (``TILE.ITERATIONS``) the output word is::
+
+    disp_data[15:0]  = D'
+    disp_data[31:16] = 65535 - 64 abs(U)
+
+Weights
+-------
+
+The weights are WR, WZ and WQ (16 by 60 each), WH (16) and the biases br, bz, bq (16 each) and bh, 2,945 bytes in all. They are written over APB as 256-bit words into two weight banks of 64 words. Byte b of a word is in bits 8b+7 to 8b.
+
+Lane layout
+~~~~~~~~~~~
+
+The array has LANES lanes. The gate sums are split into S segments, S = LANES / gcd(16, LANES), so that each lane serves one segment of one output. With P = 16 S / LANES passes of K = LANES / S outputs each and T = 60 / S beats per pass:
+
+===== === ===================== ==== ====
+LANES S   Outputs per pass (K)  P    T
+===== === ===================== ==== ====
+24    3   8                     2    20
+32    2   16                    1    30
+48    3   16                    1    20
+===== === ===================== ==== ====
+
+Lane L = s K + j serves segment s (0 to S-1) of output o = pass K + j. In beat t of a pass, segment s takes element t S + s of x (or y), and lane L takes the weight byte of output o for that element. The partial sums of the S segments of an output are added before the bias and shift. The elements of y that segment s takes are in increasing order, so rh comes last in every segment.
+
+Weight image
+~~~~~~~~~~~~
+
+A row is the LANES bytes that the lanes take in one beat, byte L for lane L. Rows are stored as follows (bank, word):
+
+===== ========================= ========================= =========================
+LANES R gate                    Z gate                    Q gate
+===== ========================= ========================= =========================
+24    pass 0 (0, t), pass 1     pass 0 (1, t), pass 1     pass 0 (0, 40+t), pass 1
+      (0, 20+t), bytes 0-23     (1, 20+t)                 (1, 40+t)
+32    (0, t)                    (0, 30+t)                 (1, t)
+48    bytes 0-31 in (0, t),     (0, 20+t) and (1, 20+t)   (0, 40+t) and (1, 40+t)
+      bytes 32-47 in bytes
+      0-15 of (1, t)
+===== ========================= ========================= =========================
+
+At every lane count, word (1, 60) holds WH in bytes 0 to 15, word (1, 61) holds br in bytes 0 to 15 and bz in bytes 16 to 31, and word (1, 62) holds bq in bytes 0 to 15 and bh in byte 16. All other bytes are 0. The reference model writes the image for each lane count (``model/abeam_model.py``).
+
+Schedule
+--------
+
+A tile passes through four phases. Only the load of the next tile overlaps the update of the current one.
+
+1. Load. The input stage writes the 6W + 128 feature words into the left, right and context memories.
+2. Correlation. It starts when the tile's left and right words are loaded and the array has finished the previous tile's last update. Each cycle the array forms the correlation of one pixel at two disparities (2k and 2k+1), so a pixel takes 32 cycles and a tile 64W cycles. The pooler writes one octet per bank per pixel.
+3. Update. It starts when the correlation is done, the context words are loaded and the previous tile's last output word has been taken. Each pixel iteration occupies a slot of 2880 / LANES + 1 cycles (91 at 32 lanes): the R, Z and Q gates, P passes of T beats each, then one beat of the disparity head for the previous pixel. Pixels follow one another with no idle cycle, iteration after iteration. The lookup, hidden-state and context reads for the next pixel run during the current slot.
+4. Output. Each pixel's word is read from the disparity memory after its last update and sent.
+
+At 32 lanes a tile of W columns and N iterations takes 64W + 182 N W cycles plus up to 200 cycles of fill and drain. A row pair of a 128-column and a 32-column tile at eight iterations takes 243,200 cycles plus fill and drain. The required 70 frames/s at 160 by 120 allows 252,380 cycles for a row pair at 1.06 GHz.
+
+Units
+-----
+
+============ ======================================== =====================================================
+Unit         Modules                                  Function
+============ ======================================== =====================================================
+Input stage  ``input_stage``                          Feature port and skid buffer, tile framing, writes of
+                                                      the left, right and context memories
+MAC array    ``mac_array``, ``mac_lane``              LANES lanes of INT8 products into 24-bit
+                                                      accumulators, two 16-input adder trees
+Pooler       ``pooler``                               Correlation requantization, levels 1 to 3, pyramid
+                                                      writes
+Lookup       ``lookup``                               Window centre and bank enables, pyramid reads, octet
+                                                      select and clamp
+Activation   ``activation``                           Partial-sum add, bias, sigmoid and tanh, r*h, blend,
+                                                      head, disparity update
+Sequencer    ``sequencer``, ``register_file``,        Tile phases, slot schedule, operand staging, output
+             ``apb_bridge``                           pointer, registers, APB clock crossing
+============ ======================================== =====================================================
+
+Wrappers keep kit cells out of the units: ``sram_256x64``, ``sram_256x128``, ``sram_256x32`` and ``sram_64x256`` for the macros, ``clock_gate`` for the ICG cell (test enable on ``scan_en``), ``synchronizer`` and ``reset_synchronizer``.
+
+Memories
+--------
+
+==================== ================ ===== ======================================================
+Use                  Macro            Count Access
+==================== ================ ===== ======================================================
+Pyramid              fakeram_256x64   15    Address is the pixel. Level 0 octet k (values 8k to
+                                            8k+7) in bank k, level 1 in banks 8 to 11, level 2 in
+                                            12 and 13, level 3 in 14. A lookup reads at most seven
+                                            banks in one cycle
+Left, context        fakeram_256x128  2     Address is the pixel
+Right                fakeram_256x128  2     Column j of row r at address 96r + (j >> 1), even j in
+                                            bank A and odd j in bank B
+Hidden state         fakeram_256x128  1     Address is the pixel
+Disparity            fakeram7_256x32  1     Address is the pixel. Word (U, D')
+Weights              fakeram7_64x256  2     One row a beat, from one bank at 24 and 32 lanes and
+                                            from both at 48
+==================== ================ ===== ======================================================
+
+The kit's fakeram simulation models OR a write into the stored word, and fakeram7_64x256 has no model, so the project simulates each macro with its own model (``tb/sram``): a write overwrites the word, a read returns the word in the next cycle, and a read in the cycle of a write returns the old word.
+
+Clocks, resets and modes
+------------------------
+
+========== ========== ========================================= ======================================
+Clock      Port       Period                                    Domain
+========== ========== ========================================= ======================================
+core_clk   core_clk   0.943 ns in ``func``, 10 ns in ``shift``  Everything but the APB side of the bridge
+apb_clk    apb_clk    10 ns                                     APB side of ``apb_bridge``
+========== ========== ========================================= ======================================
+
+Each reset pin reaches a ``reset_synchronizer`` in its own domain. Its first two stages are reset asynchronously and release the reset on clock edges. Their output passes two plain flip-flops in series, and only the second fans out. A single flop there could go metastable when the pin falls close to an edge and put parts of the domain into reset a cycle apart. Every other flip-flop uses the domain reset as a synchronous reset, because ASAP7 scan flip-flops have no asynchronous reset. Handshake outputs (``feat_ready``, ``disp_valid``, ``apb_pready``) are their register ANDed with the inverted domain reset. Every clock gate's enable is ORed with its domain's reset, so gated registers see clock edges during reset. Datapath registers that are always written before they are read have no reset.
+
+The bridge carries each APB access to the core with a four-phase request and acknowledge, each synchronized by two flip-flops, and holds address, data and read data stable while the other side samples them. The core's reset state is passed to the APB side through a synchronizer, so that an access during a core reset completes with an error.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, ``scan_en`` is 1 and both resets are inactive. There are eight scan chains, seven on ``core_clk`` and one on ``apb_clk``.
+
+Timing
+------
+
+Setup is closed at SS, 0.63 V, 100 C and hold at SS and FF, with 5% on-chip variation, 28 ps setup and 8 ps hold uncertainty, and a 10% derate on the SRAMs, which have a typical view only. Port budgets count from the mean clock arrival at the registers.
+
+=============================================== ==========================================
+Path                                            Budget at 943 ps
+=============================================== ==========================================
+Pyramid read to window register                 About 600 ps: 240 ps derated access, channel
+                                                wire, bank select, offset shift, clamp
+Lookup latency, request to window               3 cycles
+MAC lane                                        Product register, then 24-bit accumulate
+Weight row                                      SRAM to staging register, then to the lanes
+Feature input                                   330 ps minus uncertainty to the input register
+``disp_ready`` and ``disp_data``                519 ps minus uncertainty, registers at the east side
+=============================================== ==========================================
+
+Floorplan
+---------
+
+The outline is 1.2:1 (width to height) at 52% starting utilization, counting the macros. The 23 macros cover 21,019 um2.
+
+::
+
+   north: APB pins, bridge, register file, sequencer
+   +--------------------------------------------------------------------------+
+   | FRB  | input  |  C   | W0 (MY, pins east)  | L0 | ch | L0 | L1 | ch | L2 |
+   | (MY) | stage, | (R0) |                     |(MY)| A  |(R0)|(MY)| B  |(R0)|
+   |      | corr.  |      |     MAC array       | L0 |    | L0 | L1 |    | L2 |
+   |------| oper-  |------|     lanes           | L0 |    | L0 | L1 |    | L3 |
+   | FRA  | ands   |  FL  |          activation | L0 |    | L0 | L1 |    | D  |
+   | (MY) |        | (R0) | W1 (MY) |gap| H (R0)+----+----+----+----+----+----+
+   |      |        |      |         |   |       |  output stage, east pins     |
+   +--------------------------------------------------------------------------+
+   west: feature pins                south: clock, reset, scan
+
+The pyramid stands east as four columns of four macros around two channels. Columns west of a channel are mirrored so that every macro's pins face its channel. Channel A holds the level-0 select logic, and channel B levels 1 to 3, the disparity macro's logic and the centre and bank-enable logic. The feature memories stand west, the right banks against the west edge and the left and context banks facing them across the input stage. The MAC array fills the middle column, with weight bank 0 at its north end and weight bank 1 and the hidden memory side by side at its south end, pins facing across a gap that holds the weight staging and hidden operand registers. Pins use M4 to M6 on the east and west edges and M5 on the north and south edges. Macros have a 2 um halo and sit on the core's edge where they meet it.
+
+The technology script copies the kit's technology LEF without M8, M9, V7, V8 and their vias. Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps at the feed points: VDD at x = 20 + 40i, y = 20 + 40j and VSS at x = 40 + 40i on the same rows, in um from the die origin. The static drop limit is 2.5% of the 0.7 V typical supply, 17.5 mV, on each rail at the sustained workload.
