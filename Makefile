@@ -1,7 +1,7 @@
 # Abeam-DUE build
 
 SHELL := /bin/bash
-PYTHON ?= python3
+PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/abeam_due.toml
 

@@ -86,7 +86,7 @@ Address Name     Access Fields
 0x000   CTRL     RW     0 ENABLE, 1 FLUSH
 0x004   TILE     RW     7:0 WIDTH (32, 64, 96, 128; reset 128), 11:8 ITERATIONS (1 to 8; reset 8)
 0x008   STATUS   RO     0 BUSY, 1 ACTIVE, 2 LOADING
-0x00C   CONFIG   RO     7:0 LANES (24, 32 or 48), 15:8 WEIGHT_WORDS (63)
+0x00C   CONFIG   RO     7:0 LANES (24, 32 or 48), 15:8 WEIGHT_WORDS (63, words used in each bank)
 0x010   WADDR    RW     6:0 WORD (bit 6 selects weight bank 1), 10:8 PART (read only)
 0x014   WDATA    WO     31:0 weight data, reads as 0
 ======= ======== ====== ============================================================

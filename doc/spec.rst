@@ -126,7 +126,7 @@ LANES R gate                    Z gate                    Q gate
       0-15 of (1, t)
 ===== ========================= ========================= =========================
 
-At every lane count, word (1, 60) holds WH in bytes 0 to 15, word (1, 61) holds br in bytes 0 to 15 and bz in bytes 16 to 31, and word (1, 62) holds bq in bytes 0 to 15 and bh in byte 16. All other bytes are 0. The reference model writes the image for each lane count (``model/abeam_model.py``).
+At every lane count, word (1, 60) holds WH in bytes 0 to 15, word (1, 61) holds br in bytes 0 to 15 and bz in bytes 16 to 31, and word (1, 62) holds bq in bytes 0 to 15 and bh in byte 16. At 24 lanes every row uses bytes 0 to 23 of its word. All other bytes are 0. The reference model writes the image for each lane count (``model/abeam_model.py``).
 
 Schedule
 --------
@@ -134,7 +134,7 @@ Schedule
 A tile passes through four phases. Only the load of the next tile overlaps the update of the current one.
 
 1. Load. The input stage writes the 6W + 128 feature words into the left, right and context memories.
-2. Correlation. It starts when the tile's left and right words are loaded and the array has finished the previous tile's last update. Each cycle the array forms the correlation of one pixel at two disparities (2k and 2k+1), so a pixel takes 32 cycles and a tile 64W cycles. The pooler writes one octet per bank per pixel.
+2. Correlation. It starts when the tile's left and right words are loaded and the array has finished the previous tile's last update. Each cycle the array forms the correlation of one pixel at two disparities (2k and 2k+1), so a pixel takes 32 cycles and a tile 64W cycles. At 24 lanes the array forms one disparity a cycle, so a tile takes 128W cycles. The pooler writes one octet per bank per pixel.
 3. Update. It starts when the correlation is done, the context words are loaded and the previous tile's last output word has been taken. Each pixel iteration occupies a slot of 2880 / LANES + 1 cycles (91 at 32 lanes): the R, Z and Q gates, P passes of T beats each, then one beat of the disparity head for the previous pixel. Pixels follow one another with no idle cycle, iteration after iteration. The lookup, hidden-state and context reads for the next pixel run during the current slot.
 4. Output. Each pixel's word is read from the disparity memory after its last update and sent.
 
