@@ -50,7 +50,7 @@
   "model": "model/abeam_model.py",
   "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/synth/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "frame_rate_fps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

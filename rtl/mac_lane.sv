@@ -1,0 +1,45 @@
+// MAC lane
+
+module mac_lane #(
+  parameter bit ACCUMULATE = 1'b1
+) (
+  input  logic               operand_clk,
+  input  logic               accumulator_clk,
+
+  input  logic [7:0]         operand_a_next,
+  input  logic [7:0]         operand_b_next,
+  input  logic               restart,
+
+  output logic signed [15:0] product,
+  output logic signed [23:0] acc
+);
+
+  logic signed [7:0] operand_a;
+  logic signed [7:0] operand_b;
+
+  // Register the operands beside the multiplier
+  always_ff @(posedge operand_clk) begin
+    operand_a <= operand_a_next;
+    operand_b <= operand_b_next;
+  end
+
+  // Multiply
+  always_ff @(posedge operand_clk) begin
+    product <= operand_a * operand_b;
+  end
+
+  // Accumulate, restarting from the product on the first beat. The restart
+  // clears the accumulator operand so that the product path has no mux.
+  if (ACCUMULATE) begin : g_accumulator
+    logic signed [23:0] addend;
+
+    assign addend = restart ? '0 : acc;
+
+    always_ff @(posedge accumulator_clk) begin
+      acc <= addend + 24'(product);
+    end
+  end else begin : g_no_accumulator
+    assign acc = '0;
+  end
+
+endmodule
