@@ -19,6 +19,7 @@ help:
 
 -include model/model.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
 # Run the bench through signoff
 bench:

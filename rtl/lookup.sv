@@ -28,13 +28,10 @@ module lookup (
 
   localparam int LEVELS = 4;
 
-  // First bank and octet count of each level
-  localparam int LEVEL_BASE [LEVELS] = '{0, 8, 12, 14};
-  localparam int LEVEL_OCTETS [LEVELS] = '{8, 4, 2, 1};
 
   logic [11:0] index;
   logic [14:0] bank_enable;
-  logic [3:0]  rotation [LEVELS];
+  logic [LEVELS-1:0][3:0] rotation;
 
   // Find the window start and its two octets at each level
   assign index = lookup_disparity[15:4];
@@ -49,15 +46,15 @@ module lookup (
     assign high_octet = low_octet + 11'sd1;
     assign rotation[level] = start[3:0];
 
-    for (genvar octet = 0; octet < LEVEL_OCTETS[level]; octet++) begin : g_octet
-      assign bank_enable[LEVEL_BASE[level] + octet] = (low_octet == octet) || (high_octet == octet);
+    for (genvar octet = 0; octet < (8 >> level); octet++) begin : g_octet
+      assign bank_enable[(16 - (16 >> level)) + octet] = (low_octet == octet) || (high_octet == octet);
     end
   end
 
   // Register the request
   logic [14:0] read_enable;
   logic [7:0]  read_pixel;
-  logic [3:0]  read_rotation [LEVELS];
+  logic [LEVELS-1:0][3:0] read_rotation;
   logic        read_valid;
 
   always_ff @(posedge clk) begin
@@ -75,7 +72,7 @@ module lookup (
     read_rotation <= rotation;
   end
 
-  // Drive the banks, pooler writes take the address when present
+  // Drive the banks from the pooler or the read
   logic writing;
 
   assign writing = |pooler_we;
@@ -97,7 +94,7 @@ module lookup (
 
   // Hold the selects for the read data cycle
   logic [14:0] select;
-  logic [3:0]  select_rotation [LEVELS];
+  logic [LEVELS-1:0][3:0] select_rotation;
   logic        select_valid;
 
   always_ff @(posedge clk) begin
@@ -128,11 +125,11 @@ module lookup (
     always_comb begin
       even_octet = '0;
       odd_octet = '0;
-      for (int octet = 0; octet < LEVEL_OCTETS[level]; octet++) begin
+      for (int octet = 0; octet < (8 >> level); octet++) begin
         if (octet % 2 == 0) begin
-          even_octet = even_octet | ({64{select[LEVEL_BASE[level] + octet]}} & pyr_rdata[64*(LEVEL_BASE[level] + octet) +: 64]);
+          even_octet = even_octet | ({64{select[(16 - (16 >> level)) + octet]}} & pyr_rdata[64*((16 - (16 >> level)) + octet) +: 64]);
         end else begin
-          odd_octet = odd_octet | ({64{select[LEVEL_BASE[level] + octet]}} & pyr_rdata[64*(LEVEL_BASE[level] + octet) +: 64]);
+          odd_octet = odd_octet | ({64{select[(16 - (16 >> level)) + octet]}} & pyr_rdata[64*((16 - (16 >> level)) + octet) +: 64]);
         end
       end
     end

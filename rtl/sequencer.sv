@@ -274,41 +274,39 @@ module sequencer #(
     end else begin
       lr_release <= 1'b0;
       read_left <= 1'b0;
-      case (corr_state)
-        CORR_IDLE: begin
-          if (corr_start) begin
-            corr_state <= CORR_RUN;
-            read_valid <= 1'b1;
-            read_left <= 1'b1;
+      if (flush) begin
+        corr_state <= CORR_IDLE;
+        read_valid <= 1'b0;
+      end else begin
+        case (corr_state)
+          CORR_IDLE: begin
+            if (corr_start) begin
+              corr_state <= CORR_RUN;
+              read_valid <= 1'b1;
+              read_left <= 1'b1;
+            end
           end
-        end
-        CORR_RUN: begin
-          if (flush) begin
-            corr_state <= CORR_IDLE;
-            read_valid <= 1'b0;
-          end else if (read_last) begin
-            corr_state <= CORR_DRAIN;
-            read_valid <= 1'b0;
-            lr_release <= 1'b1;
-          end else begin
-            read_left <= (read_pair == 5'd31);
+          CORR_RUN: begin
+            if (read_last) begin
+              corr_state <= CORR_DRAIN;
+              read_valid <= 1'b0;
+              lr_release <= 1'b1;
+            end else begin
+              read_left <= (read_pair == 5'd31);
+            end
           end
-        end
-        CORR_DRAIN: begin
-          if (flush) begin
-            corr_state <= CORR_IDLE;
-          end else if (corr_pixels_done == corr_pixels) begin
-            corr_state <= CORR_DONE;
+          CORR_DRAIN: begin
+            if (corr_pixels_done == corr_pixels) begin
+              corr_state <= CORR_DONE;
+            end
           end
-        end
-        default: begin
-          if (flush) begin
-            corr_state <= CORR_IDLE;
-          end else if (update_start) begin
-            corr_state <= CORR_IDLE;
+          default: begin
+            if (update_start) begin
+              corr_state <= CORR_IDLE;
+            end
           end
-        end
-      endcase
+        endcase
+      end
     end
   end
 
@@ -841,8 +839,8 @@ module sequencer #(
       end
 
       if (prefetch_go) begin
-        disparity_fetch <= position_first ? FETCH_REQUEST : FETCH_READ;
-        hidden_fetch <= position_first ? FETCH_REQUEST : FETCH_READ;
+        disparity_fetch <= fetch_state_t'(position_first ? FETCH_REQUEST : FETCH_READ);
+        hidden_fetch <= fetch_state_t'(position_first ? FETCH_REQUEST : FETCH_READ);
         context_fetch <= FETCH_ISSUED;
       end else if (prefetch_complete) begin
         disparity_fetch <= FETCH_IDLE;
