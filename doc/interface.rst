@@ -95,7 +95,7 @@ CTRL.ENABLE
   While 1, the block accepts the first word of a new tile. Clearing it lets every tile whose first word has been accepted load, refine and send as usual, and starts no new tile. Reset value 0.
 
 CTRL.FLUSH
-  A level. While it is 1, the feature port accepts every word and discards it (``feat_ready`` is high outside reset), every tile that has not started its first update is discarded, including one that waits for the previous tile's output, and the partly loaded tile is dropped. A tile that has started its first update is refined and sent in full. When software clears FLUSH, the next accepted word is left word 0 of a new tile. Software sets FLUSH, stops the sender, and then clears FLUSH. Reset value 0.
+  A level. While it is 1, the feature port accepts every word and discards it (``feat_ready`` is high outside reset), every tile that has not started its first update is discarded, including one that waits for the previous tile's output, and the partly loaded tile is dropped. A tile that has started its first update is refined and sent in full. When software clears FLUSH, the next accepted word is left word 0 of a new tile. Software sets FLUSH, stops the sender, clears FLUSH and then restarts the sender. A word offered in the cycle in which FLUSH clears can still be discarded. Reset value 0.
 
 TILE
   Sampled by each tile at its first left word. A write with a WIDTH other than 32, 64, 96 or 128, or with ITERATIONS outside 1 to 8, is refused with ``apb_pslverr`` and leaves the register unchanged.
@@ -117,7 +117,7 @@ Weight writes are allowed only while the engine is idle. A write to WADDR or WDA
 APB accesses
 ~~~~~~~~~~~~
 
-The APB port follows APB4. The block inserts wait states (``apb_pready`` low) while the access crosses to the core clock and back, normally 6 to 9 ``apb_clk`` cycles. ``apb_prdata`` is valid only in the cycle in which ``apb_pready`` is high on a read, and is 0 otherwise.
+The APB port follows APB4. The block inserts wait states (``apb_pready`` low) while the access crosses to the core clock and back, normally 5 ``apb_clk`` cycles from the setup phase to completion, or 6 when accesses follow one another. ``apb_prdata`` is valid only in the cycle in which ``apb_pready`` is high on a read, and is 0 otherwise.
 
 An access completes with ``apb_pslverr`` high and no effect in these cases:
 
@@ -151,7 +151,7 @@ Core reset alone
 
 All core registers return to their reset values and every tile is discarded, whatever its phase. ``feat_ready`` and ``disp_valid`` fall in the cycle in which the core logic enters reset and stay low until after it leaves reset, so no word is transferred on either streaming port while the core is in reset. A word offered in the cycle after reset ends waits until ``feat_ready`` rises (at least five edges after ``core_rst_n`` rises) and is then taken as left word 0 of a new tile. The weight memory keeps its contents, except that a weight word whose eighth WDATA write was interrupted by the reset may or may not have been stored.
 
-The APB side keeps running. An access that is in progress when the core enters reset completes with ``apb_pslverr`` high. An access that starts while the core is in reset, or whose first cycle is the first ``apb_clk`` cycle after ``core_rst_n`` rises, completes with ``apb_pslverr`` high and has no effect. An access that starts five or more ``apb_clk`` cycles after ``core_rst_n`` rises is served normally. One that starts in between is either served normally or refused with no effect.
+The APB side keeps running. An access in progress when the core enters reset, and not yet acknowledged by the core, completes with ``apb_pslverr`` high. One that the core had already acknowledged completes normally. An access that starts while the core is in reset, or whose first cycle is the first ``apb_clk`` cycle after ``core_rst_n`` rises, completes with ``apb_pslverr`` high and has no effect. An access that starts five or more ``apb_clk`` cycles after ``core_rst_n`` rises is served normally. One that starts in between is either served normally or refused with no effect.
 
 APB reset alone
 ~~~~~~~~~~~~~~~

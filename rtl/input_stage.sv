@@ -53,57 +53,62 @@ module input_stage (
   localparam logic [1:0] GROUP_RIGHT = 2'd1;
   localparam logic [1:0] GROUP_CONTEXT = 2'd2;
 
-  localparam int BANK_LEFT = 0;
-  localparam int BANK_RIGHT_A = 1;
-  localparam int BANK_RIGHT_B = 2;
-  localparam int BANK_CONTEXT = 3;
+  // Port and input register
+  logic         ready;
+  logic         flush_late;
+  logic         accept;
+  logic         step;
+  logic         input_clk;
+  logic         in_valid;
+  logic [127:0] in_data;
 
-  // Position of the next word at the port
+  // Position of the word to be written next and of the two after it
   logic [1:0] group;
   logic       row;
   logic [7:0] column;
+  logic [1:0] ahead_group;
+  logic       ahead_row;
+  logic [7:0] ahead_column;
+  logic [1:0] beyond_group;
+  logic       beyond_row;
+  logic [7:0] beyond_column;
 
-  logic       ready;
-  logic       flush_late;
-  logic       accept;
-  logic       step;
+  logic [7:0] last_column;
+  logic       row_end;
+  logic [1:0] following_group;
+  logic       following_row;
+  logic [7:0] following_column;
 
   logic [7:0] width;
   logic [3:0] iterations;
 
-  logic [7:0] last_column;
-  logic       row_end;
-  logic       group_end;
-  logic [1:0] next_group;
-  logic       at_context;
-  logic       at_tile_first;
-  logic       at_last_right;
-  logic       at_last_context;
-  logic       after_context;
-
+  // Word being written
+  logic       write;
+  logic       tile_first;
+  logic       last_right;
+  logic       last_context;
   logic [7:0] pixel_address;
   logic [7:0] right_address;
-  logic [7:0] address;
-  logic [3:0] bank;
+  logic       write_left;
+  logic       write_right_a;
+  logic       write_right_b;
+  logic       write_context;
 
-  // Word in the input register
-  logic         input_clk;
-  logic         in_valid;
-  logic [127:0] in_data;
-  logic [7:0]   in_address;
-  logic [3:0]   in_bank;
-  logic         in_tile_first;
-  logic         in_last_right;
-  logic         in_last_context;
-
-  logic       write;
   logic       lr_set;
   logic       ctx_set;
   logic       lr_full_next;
   logic       ctx_full_next;
+
+  // Hold-off prediction
+  logic       ahead_tile_first;
+  logic       beyond_tile_first;
+  logic       next_tile_first;
+  logic       next_context;
+  logic       later_tile_first;
+  logic       later_context;
   logic       hold_first;
-  logic       ready_stay;
-  logic       ready_step;
+  (* keep *) logic ready_stay;
+  (* keep *) logic ready_step;
 
   // Accept at the port
   assign feat_ready = ready & ~reset;
@@ -111,46 +116,6 @@ module input_stage (
 
   // Discard words taken under a ready that was granted for a flush
   assign step = accept & ~flush_late;
-
-  // Frame the tile by count
-  assign last_column = (group == GROUP_RIGHT) ? width + 8'd63 : width - 8'd1;
-  assign row_end = (column == last_column);
-  assign group_end = row & row_end;
-  assign next_group = (group == GROUP_CONTEXT) ? GROUP_LEFT : group + 2'd1;
-
-  assign at_context = (group == GROUP_CONTEXT);
-  assign at_tile_first = (group == GROUP_LEFT) & ~row & (column == 8'd0);
-  assign at_last_right = (group == GROUP_RIGHT) & group_end;
-  assign at_last_context = at_context & group_end;
-  assign after_context = (at_context & ~at_last_context) | at_last_right;
-
-  always_ff @(posedge clk) begin
-    if (reset | flush) begin
-      group <= GROUP_LEFT;
-      row <= 1'b0;
-      column <= 8'd0;
-    end else if (step) begin
-      if (group_end) begin
-        group <= next_group;
-      end
-      if (row_end) begin
-        row <= ~row;
-        column <= 8'd0;
-      end else begin
-        column <= column + 8'd1;
-      end
-    end
-  end
-
-  // Map the position to a bank and address
-  assign pixel_address = {row, column[6:0]};
-  assign right_address = row ? 8'd96 + {1'b0, column[7:1]} : {1'b0, column[7:1]};
-  assign address = (group == GROUP_RIGHT) ? right_address : pixel_address;
-
-  assign bank[BANK_LEFT] = (group == GROUP_LEFT);
-  assign bank[BANK_RIGHT_A] = (group == GROUP_RIGHT) & ~column[0];
-  assign bank[BANK_RIGHT_B] = (group == GROUP_RIGHT) & column[0];
-  assign bank[BANK_CONTEXT] = at_context;
 
   // Register the word beside the port
   clock_gate u_input_gate (
@@ -162,11 +127,6 @@ module input_stage (
 
   always_ff @(posedge input_clk) begin
     in_data <= feat_data;
-    in_address <= address;
-    in_bank <= bank;
-    in_tile_first <= at_tile_first;
-    in_last_right <= at_last_right;
-    in_last_context <= at_last_context;
   end
 
   always_ff @(posedge clk) begin
@@ -179,32 +139,81 @@ module input_stage (
     end
   end
 
-  // Write the feature memories
   assign write = in_valid & ~flush & ~reset;
-  assign lr_set = write & in_last_right;
-  assign ctx_set = write & in_last_context;
 
-  assign left_ce = (write & in_bank[BANK_LEFT]) | seq_left_read;
-  assign left_we = write & in_bank[BANK_LEFT];
-  assign left_addr = left_we ? in_address : seq_left_addr;
+  // Frame the tile by count
+  assign last_column = (beyond_group == GROUP_RIGHT) ? width + 8'd63 : width - 8'd1;
+  assign row_end = (beyond_column == last_column);
+  assign following_column = row_end ? 8'd0 : beyond_column + 8'd1;
+  assign following_row = row_end ? ~beyond_row : beyond_row;
+
+  always_comb begin
+    following_group = beyond_group;
+    if (row_end & beyond_row) begin
+      following_group = (beyond_group == GROUP_CONTEXT) ? GROUP_LEFT : beyond_group + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | flush) begin
+      group <= GROUP_LEFT;
+      row <= 1'b0;
+      column <= 8'd0;
+      ahead_group <= GROUP_LEFT;
+      ahead_row <= 1'b0;
+      ahead_column <= 8'd1;
+      beyond_group <= GROUP_LEFT;
+      beyond_row <= 1'b0;
+      beyond_column <= 8'd2;
+    end else if (write) begin
+      group <= ahead_group;
+      row <= ahead_row;
+      column <= ahead_column;
+      ahead_group <= beyond_group;
+      ahead_row <= beyond_row;
+      ahead_column <= beyond_column;
+      beyond_group <= following_group;
+      beyond_row <= following_row;
+      beyond_column <= following_column;
+    end
+  end
+
+  assign tile_first = (group == GROUP_LEFT) & ~row & (column == 8'd0);
+  assign last_right = (group == GROUP_RIGHT) & (ahead_group == GROUP_CONTEXT);
+  assign last_context = (group == GROUP_CONTEXT) & (ahead_group == GROUP_LEFT);
+
+  // Write the feature memories
+  assign pixel_address = {row, column[6:0]};
+  assign right_address = row ? 8'd96 + {1'b0, column[7:1]} : {1'b0, column[7:1]};
+
+  assign write_left = write & (group == GROUP_LEFT);
+  assign write_right_a = write & (group == GROUP_RIGHT) & ~column[0];
+  assign write_right_b = write & (group == GROUP_RIGHT) & column[0];
+  assign write_context = write & (group == GROUP_CONTEXT);
+
+  assign left_ce = write_left | seq_left_read;
+  assign left_we = write_left;
+  assign left_addr = write_left ? pixel_address : seq_left_addr;
   assign left_wdata = in_data;
 
-  assign right_a_ce = (write & in_bank[BANK_RIGHT_A]) | seq_right_read;
-  assign right_a_we = write & in_bank[BANK_RIGHT_A];
-  assign right_a_addr = right_a_we ? in_address : seq_right_a_addr;
+  assign right_a_ce = write_right_a | seq_right_read;
+  assign right_a_we = write_right_a;
+  assign right_a_addr = write_right_a ? right_address : seq_right_a_addr;
   assign right_a_wdata = in_data;
 
-  assign right_b_ce = (write & in_bank[BANK_RIGHT_B]) | seq_right_read;
-  assign right_b_we = write & in_bank[BANK_RIGHT_B];
-  assign right_b_addr = right_b_we ? in_address : seq_right_b_addr;
+  assign right_b_ce = write_right_b | seq_right_read;
+  assign right_b_we = write_right_b;
+  assign right_b_addr = write_right_b ? right_address : seq_right_b_addr;
   assign right_b_wdata = in_data;
 
-  assign context_ce = (write & in_bank[BANK_CONTEXT]) | seq_context_read;
-  assign context_we = write & in_bank[BANK_CONTEXT];
-  assign context_addr = context_we ? in_address : seq_context_addr;
+  assign context_ce = write_context | seq_context_read;
+  assign context_we = write_context;
+  assign context_addr = write_context ? pixel_address : seq_context_addr;
   assign context_wdata = in_data;
 
   // Track stored tiles
+  assign lr_set = write & last_right;
+  assign ctx_set = write & last_context;
   assign lr_full_next = lr_set | (lr_full & ~lr_release & ~flush);
   assign ctx_full_next = ctx_set | (ctx_full & ~ctx_release);
 
@@ -218,14 +227,13 @@ module input_stage (
     end
   end
 
-  // Sample the tile settings with the first left word. The framing
-  // counter reads the width from the second word on, and that word
-  // cannot end a row at any legal width.
+  // Sample the tile settings with the first left word. The counter then
+  // reads the old width once more, for column 2, which ends no row.
   always_ff @(posedge clk) begin
     if (reset) begin
       width <= 8'd128;
       iterations <= 4'd8;
-    end else if (write & in_tile_first) begin
+    end else if (write & tile_first) begin
       width <= tile_width;
       iterations <= tile_iterations;
     end
@@ -238,7 +246,7 @@ module input_stage (
   always_ff @(posedge clk) begin
     if (reset | flush) begin
       loading <= 1'b0;
-    end else if (write & in_tile_first) begin
+    end else if (write & tile_first) begin
       loading <= 1'b1;
     end else if (ctx_set) begin
       loading <= 1'b0;
@@ -247,11 +255,20 @@ module input_stage (
 
   assign partial = loading;
 
-  // Predict ready for the next word. Both outcomes of this cycle's
-  // transfer are prepared, so feat_valid only selects between them.
+  // Predict ready for the word after the one the port may take now. The
+  // two outcomes are kept as nets, because synthesis does not see the late
+  // arrival of feat_valid and would otherwise fold it into their logic.
+  assign ahead_tile_first = (ahead_group == GROUP_LEFT) & ~ahead_row & (ahead_column == 8'd0);
+  assign beyond_tile_first = (beyond_group == GROUP_LEFT) & ~beyond_row & (beyond_column == 8'd0);
+
+  assign next_tile_first = in_valid ? ahead_tile_first : tile_first;
+  assign next_context = in_valid ? (ahead_group == GROUP_CONTEXT) : (group == GROUP_CONTEXT);
+  assign later_tile_first = in_valid ? beyond_tile_first : ahead_tile_first;
+  assign later_context = in_valid ? (beyond_group == GROUP_CONTEXT) : (ahead_group == GROUP_CONTEXT);
+
   assign hold_first = ~enable | lr_full_next;
-  assign ready_stay = ~(at_tile_first & hold_first) & ~(at_context & ctx_full_next);
-  assign ready_step = ~(at_last_context & hold_first) & ~(after_context & ctx_full_next);
+  assign ready_stay = ~(next_tile_first & hold_first) & ~(next_context & ctx_full_next);
+  assign ready_step = ~(later_tile_first & hold_first) & ~(later_context & ctx_full_next);
 
   always_ff @(posedge clk) begin
     if (reset) begin
