@@ -38,6 +38,7 @@ module activation #(
   localparam int SEGMENTS = (LANES % 16 == 0) ? LANES / 16 : LANES / 8;
   localparam int OUTPUTS = LANES / SEGMENTS;
   localparam int PASSES = 16 / OUTPUTS;
+  localparam int GROUP = OUTPUTS / 2;
 
   localparam logic [1:0] GATE_R = 2'd0;
   localparam logic [1:0] GATE_Z = 2'd1;
@@ -122,7 +123,7 @@ module activation #(
     end
   end
 
-  // Hidden state of the pixel in the gates
+  // Sample h with the first R result
   logic signed [7:0] state [16];
 
   always_ff @(posedge clk) begin
@@ -133,67 +134,81 @@ module activation #(
     end
   end
 
-  // Stage 1: add the segment partial sums
+  // Stage 1: add the segment partial sums and pick the biases. Stages 2
+  // to 6 then take the outputs of a pass in two groups on successive
+  // cycles, so the sums shift down by a group for the second one.
   logic                     sum_valid;
+  logic                     sum_second;
   logic [1:0]               sum_gate;
   logic                     sum_pass;
   logic signed [21:0]       sum [OUTPUTS];
+  logic signed [7:0]        sum_bias [OUTPUTS];
   logic                     sum_clock;
 
   clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (acc_valid | reset),
+    .enable      (acc_valid | sum_valid | reset),
     .test_enable (scan_en),
     .gated_clk   (sum_clock)
   );
 
   always_ff @(posedge sum_clock) begin
-    for (int j = 0; j < OUTPUTS; j++) begin
-      logic signed [21:0] total;
-      total = '0;
-      for (int s = 0; s < SEGMENTS; s++) begin
-        total = total + 22'(acc[24*(s*OUTPUTS+j) +: 24]);
+    if (acc_valid) begin
+      for (int j = 0; j < OUTPUTS; j++) begin
+        logic signed [21:0] total;
+        logic [3:0]         o;
+        total = '0;
+        for (int s = 0; s < SEGMENTS; s++) begin
+          total = total + 22'(acc[24*(s*OUTPUTS+j) +: 24]);
+        end
+        sum[j] <= total;
+        o = 4'((PASSES > 1 && acc_tag[2]) ? OUTPUTS + j : j);
+        case (acc_tag[1:0])
+          GATE_R:  sum_bias[j] <= bias_r[o];
+          GATE_Z:  sum_bias[j] <= bias_z[o];
+          default: sum_bias[j] <= bias_q[o];
+        endcase
       end
-      sum[j] <= total;
+      sum_gate <= acc_tag[1:0];
+      sum_pass <= (PASSES > 1) ? acc_tag[2] : 1'b0;
+    end else begin
+      for (int j = 0; j < GROUP; j++) begin
+        sum[j] <= sum[GROUP + j];
+        sum_bias[j] <= sum_bias[GROUP + j];
+      end
     end
-    sum_gate <= acc_tag[1:0];
-    sum_pass <= (PASSES > 1) ? acc_tag[2] : 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       sum_valid <= 1'b0;
+      sum_second <= 1'b0;
     end else begin
       sum_valid <= acc_valid;
+      sum_second <= sum_valid;
     end
   end
 
-  // Stage 2: bias, shift and saturate; the candidate gate takes 2a for tanh
+  // Stage 2: bias, shift and saturate. The candidate gate takes 2a for tanh.
   logic                     arg_valid;
   logic [1:0]               arg_gate;
-  logic                     arg_pass;
-  logic signed [11:0]       arg [OUTPUTS];
+  logic [3:0]               arg_base;
+  logic                     arg_last;
+  logic signed [11:0]       arg [GROUP];
 
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      for (int j = 0; j < OUTPUTS; j++) begin
-        logic signed [7:0]  bias;
+    if (sum_valid || sum_second) begin
+      for (int j = 0; j < GROUP; j++) begin
         logic signed [16:0] value;
-        logic [3:0]         o;
-        o = 4'((PASSES > 1 && sum_pass) ? OUTPUTS + j : j);
-        case (sum_gate)
-          GATE_R:  bias = bias_r[o];
-          GATE_Z:  bias = bias_z[o];
-          default: bias = bias_q[o];
-        endcase
-        value = 17'(bias) + 17'(sum[j] >>> 7);
+        value = 17'(sum_bias[j]) + 17'(sum[j] >>> 7);
         if (sum_gate == GATE_Q) begin
           value = value <<< 1;
         end
         arg[j] <= saturate_12(value);
       end
       arg_gate <= sum_gate;
-      arg_pass <= sum_pass;
+      arg_base <= 4'((sum_pass ? OUTPUTS : 0) + (sum_second ? GROUP : 0));
+      arg_last <= sum_second && (PASSES == 1 || sum_pass);
     end
   end
 
@@ -201,25 +216,27 @@ module activation #(
     if (reset) begin
       arg_valid <= 1'b0;
     end else begin
-      arg_valid <= sum_valid;
+      arg_valid <= sum_valid || sum_second;
     end
   end
 
   // Stage 3: sigmoid segment and magnitude
   logic                     curve_valid;
   logic [1:0]               curve_gate;
-  logic                     curve_pass;
-  logic [8:0]               curve [OUTPUTS];
-  logic                     curve_negative [OUTPUTS];
+  logic [3:0]               curve_base;
+  logic                     curve_last;
+  logic [8:0]               curve [GROUP];
+  logic                     curve_negative [GROUP];
 
   always_ff @(posedge clk) begin
     if (arg_valid) begin
-      for (int j = 0; j < OUTPUTS; j++) begin
+      for (int j = 0; j < GROUP; j++) begin
         curve[j] <= sigmoid_magnitude(arg[j]);
         curve_negative[j] <= arg[j][11];
       end
       curve_gate <= arg_gate;
-      curve_pass <= arg_pass;
+      curve_base <= arg_base;
+      curve_last <= arg_last;
     end
   end
 
@@ -231,21 +248,22 @@ module activation #(
     end
   end
 
-  // Stage 4: apply the sign, keep z, and set up the shared multiply
+  // Stage 4: apply the sign, keep z, and set up the one multiply of both gates
   logic                     factor_valid;
   logic [1:0]               factor_gate;
-  logic                     factor_pass;
-  logic [8:0]               factor_a [OUTPUTS];
-  logic signed [8:0]        factor_b [OUTPUTS];
+  logic [3:0]               factor_base;
+  logic                     factor_last;
+  logic [8:0]               factor_a [GROUP];
+  logic signed [8:0]        factor_b [GROUP];
   logic [8:0]               update [16];
 
   always_ff @(posedge clk) begin
     if (curve_valid) begin
-      for (int j = 0; j < OUTPUTS; j++) begin
+      for (int j = 0; j < GROUP; j++) begin
         logic [8:0]        sigmoid;
         logic signed [7:0] candidate;
         logic [3:0]        o;
-        o = 4'((PASSES > 1 && curve_pass) ? OUTPUTS + j : j);
+        o = curve_base + 4'(j);
         sigmoid = curve_negative[j] ? 9'd256 - curve[j] : curve[j];
         candidate = half_tanh(curve[j], curve_negative[j]);
         if (curve_gate == GATE_Z) begin
@@ -260,7 +278,8 @@ module activation #(
         end
       end
       factor_gate <= curve_gate;
-      factor_pass <= curve_pass;
+      factor_base <= curve_base;
+      factor_last <= curve_last;
     end
   end
 
@@ -275,18 +294,20 @@ module activation #(
   // Stage 5: r*h or z*(qh - h)
   logic                     product_valid;
   logic [1:0]               product_gate;
-  logic                     product_pass;
-  logic signed [17:0]       product [OUTPUTS];
+  logic [3:0]               product_base;
+  logic                     product_last;
+  logic signed [17:0]       product [GROUP];
 
   always_ff @(posedge clk) begin
     if (factor_valid) begin
-      for (int j = 0; j < OUTPUTS; j++) begin
+      for (int j = 0; j < GROUP; j++) begin
         logic signed [9:0] rate;
         rate = {1'b0, factor_a[j]};
         product[j] <= rate * factor_b[j];
       end
       product_gate <= factor_gate;
-      product_pass <= factor_pass;
+      product_base <= factor_base;
+      product_last <= factor_last;
     end
   end
 
@@ -299,25 +320,18 @@ module activation #(
   end
 
   // Stage 6: rh and the blended hidden state
-  logic                     last_pass;
-  logic [8*OUTPUTS-1:0]     blended;
-
-  assign last_pass = (PASSES == 1) || product_pass;
+  logic [7:0]               blended [GROUP];
 
   always_comb begin
-    for (int j = 0; j < OUTPUTS; j++) begin
-      logic [3:0] o;
-      o = 4'((PASSES > 1 && product_pass) ? OUTPUTS + j : j);
-      blended[8*j +: 8] = saturate_8(11'(state[o]) + 11'(product[j] >>> 8));
+    for (int j = 0; j < GROUP; j++) begin
+      blended[j] = saturate_8(11'(state[product_base + 4'(j)]) + 11'(product[j] >>> 8));
     end
   end
 
   always_ff @(posedge clk) begin
     if (product_valid && product_gate == GATE_R) begin
-      for (int j = 0; j < OUTPUTS; j++) begin
-        logic [3:0] o;
-        o = 4'((PASSES > 1 && product_pass) ? OUTPUTS + j : j);
-        rh[8*o +: 8] <= 8'(product[j] >>> 8);
+      for (int j = 0; j < GROUP; j++) begin
+        rh[8*(product_base + 4'(j)) +: 8] <= 8'(product[j] >>> 8);
       end
     end
   end
@@ -326,21 +340,30 @@ module activation #(
   // previous pixel still reads hidden after that pass ends.
   generate
     if (PASSES > 1) begin : g_two_passes
-      logic [8*OUTPUTS-1:0] first_half;
+      logic [7:0] first_pass [OUTPUTS];
 
       always_ff @(posedge clk) begin
         if (product_valid && product_gate == GATE_Q) begin
-          if (product_pass) begin
-            hidden <= {blended, first_half};
-          end else begin
-            first_half <= blended;
+          for (int j = 0; j < GROUP; j++) begin
+            if (product_base < 4'(OUTPUTS)) begin
+              first_pass[3'(product_base + 4'(j))] <= blended[j];
+            end else begin
+              hidden[8*(product_base + 4'(j)) +: 8] <= blended[j];
+            end
+          end
+          if (product_base == 4'(OUTPUTS)) begin
+            for (int j = 0; j < OUTPUTS; j++) begin
+              hidden[8*j +: 8] <= first_pass[j];
+            end
           end
         end
       end
     end else begin : g_one_pass
       always_ff @(posedge clk) begin
         if (product_valid && product_gate == GATE_Q) begin
-          hidden <= blended;
+          for (int j = 0; j < GROUP; j++) begin
+            hidden[8*(product_base + 4'(j)) +: 8] <= blended[j];
+          end
         end
       end
     end
@@ -351,12 +374,12 @@ module activation #(
       rh_valid <= 1'b0;
       hidden_valid <= 1'b0;
     end else begin
-      rh_valid <= product_valid && product_gate == GATE_R && last_pass;
-      hidden_valid <= product_valid && product_gate == GATE_Q && last_pass;
+      rh_valid <= product_valid && product_gate == GATE_R && product_last;
+      hidden_valid <= product_valid && product_gate == GATE_Q && product_last;
     end
   end
 
-  // Initial hidden state from the context
+  // Form the first hidden state from the context
   logic        seed_valid;
   logic [8:0]  seed [16];
   logic        seed_negative [16];

@@ -147,7 +147,8 @@ module pooler (
     write_next[14] = level2_valid && (level2_pair == 5'd31);
   end
 
-  // Pick the pixel of the writing level, only one level completes an octet in a cycle
+  // Take the address from the level that writes. Pairs arrive in order, so no
+  // two levels complete an octet in the same cycle.
   always_comb begin
     if (write_next[14]) begin
       waddr_next = level2_pixel;

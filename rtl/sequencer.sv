@@ -77,7 +77,7 @@ module sequencer #(
   input  logic [7:0]            disparity_pixel,
   input  logic [31:0]           disparity_word,
 
-  // Weight memory, shared with register writes
+  // Weight memory, also written from the registers
   input  logic                  weight_write,
   input  logic [6:0]            weight_address,
   input  logic [255:0]          weight_data,
@@ -145,7 +145,7 @@ module sequencer #(
     FETCH_DONE
   } fetch_state_t;
 
-  // Weight row places: bank enables and first word of each gate pass
+  // Look up the bank enables and first word of a gate pass
   function automatic logic [7:0] gate_place(input logic [2:0] pass_index);
     logic [1:0] banks;
     logic [5:0] base;
@@ -176,9 +176,7 @@ module sequencer #(
     return {banks, base};
   endfunction
 
-  // ---------------------------------------------------------------------
   // Tile phases
-  // ---------------------------------------------------------------------
 
   corr_state_t   corr_state;
   update_state_t update_state;
@@ -238,15 +236,13 @@ module sequencer #(
     end
   end
 
-  // ---------------------------------------------------------------------
   // Correlation
-  // ---------------------------------------------------------------------
 
   logic [6:0] corr_last_column;
   logic [8:0] corr_pixels;
   logic [8:0] corr_pixels_done;
 
-  // Read stage: these registers address the feature memories directly
+  // Read stage, which addresses the feature memories directly
   logic       read_valid;
   logic       read_row;
   logic [6:0] read_column;
@@ -354,7 +350,7 @@ module sequencer #(
   assign seq_left_read = read_left;
   assign seq_left_addr = {read_row, read_column};
 
-  // Capture stage: register the read data beside the feature memories
+  // Register the read data beside the feature memories
   logic       capture_valid;
   logic       capture_left;
   logic       capture_swap;
@@ -377,8 +373,8 @@ module sequencer #(
     capture_pair <= read_pair;
   end
 
-  // Correlation operands, swapped by the parity of x so that dot_b0
-  // always holds disparity 2k
+  // Swap the right words by the parity of x, so that dot_b0 always
+  // holds disparity 2k
   logic [127:0] left_operand;
   logic [127:0] pair_operand_0;
   logic [127:0] pair_operand_1;
@@ -408,7 +404,7 @@ module sequencer #(
     pair_operand_1 <= capture_swap ? right_a_rdata : right_b_rdata;
   end
 
-  // Correlation beat
+  // Present the correlation beat
   logic       corr_beat_valid;
   logic [7:0] corr_beat_pixel;
   logic [4:0] corr_beat_pair;
@@ -426,9 +422,7 @@ module sequencer #(
     corr_beat_pair <= capture_pair;
   end
 
-  // ---------------------------------------------------------------------
   // Update slots
-  // ---------------------------------------------------------------------
 
   logic [2:0] step_pass;
   logic [4:0] step_beat;
@@ -710,7 +704,7 @@ module sequencer #(
     end
   endgenerate
 
-  // Operand register: x is loaded at the slot start and y at the candidate
+  // Operand register. It loads x at the slot start and y at the candidate
   // gate, and each beat rotates the next segment elements to the bottom.
   logic [7:0] operand [60];
   logic [7:0] operand_turned [60];
@@ -771,9 +765,7 @@ module sequencer #(
   assign dot_b0 = pair_operand_0;
   assign dot_b1 = pair_operand_1;
 
-  // ---------------------------------------------------------------------
   // Prefetch of the next pixel
-  // ---------------------------------------------------------------------
 
   logic         prefetch_more;
   logic         prefetch_allowed;
@@ -805,7 +797,7 @@ module sequencer #(
   assign prefetch_complete = (disparity_fetch == FETCH_DONE) && (hidden_fetch == FETCH_DONE)
                              && (context_fetch == FETCH_DONE);
 
-  // Grant the memory ports; write-backs of h' and (U, D') come first
+  // Grant the memory ports, write-backs of h' and (U, D') first
   assign disparity_grant = !disparity_valid;
   assign hidden_grant = !hidden_valid;
 
@@ -849,7 +841,7 @@ module sequencer #(
         next_ready <= 1'b1;
         prefetch_more <= !position_last;
       end else begin
-        // Disparity, then the lookup
+        // Read the disparity, then request the lookup
         case (disparity_fetch)
           FETCH_READ: begin
             if (disparity_grant) begin
@@ -876,7 +868,7 @@ module sequencer #(
           end
         endcase
 
-        // Hidden state, read back or formed from the context
+        // Read h back, or form it from the context
         case (hidden_fetch)
           FETCH_READ: begin
             if (hidden_grant) begin
@@ -904,7 +896,7 @@ module sequencer #(
           end
         endcase
 
-        // Context
+        // Read the context
         case (context_fetch)
           FETCH_ISSUED: begin
             context_fetch <= FETCH_DATA;
@@ -923,7 +915,7 @@ module sequencer #(
     end
   end
 
-  // Prefetch position, advanced as each pixel's operands are complete
+  // Advance the prefetch position as each pixel's operands complete
   always_ff @(posedge clk) begin
     if (update_start) begin
       prefetch_row <= 1'b0;
@@ -964,7 +956,7 @@ module sequencer #(
   assign seq_context_read = (context_fetch == FETCH_ISSUED);
   assign seq_context_addr = {prefetch_row, prefetch_column};
 
-  // Next pixel's h and context, held until the slot has loaded them
+  // Hold the next pixel's h and context until its slot has loaded them
   clock_gate u_operand_load_gate (
     .clk         (clk),
     .enable      (hidden_capture | init_capture | context_capture | reset),
@@ -986,9 +978,7 @@ module sequencer #(
   assign h_in = hidden_operand;
   assign init_context = context_operand;
 
-  // ---------------------------------------------------------------------
   // Hidden state and disparity memories
-  // ---------------------------------------------------------------------
 
   logic        hidden_write;
   logic        hidden_read;
@@ -1015,7 +1005,7 @@ module sequencer #(
   assign hidden_we = hidden_write;
   assign hidden_wdata = hidden;
 
-  // Disparity memory: write-back, prefetch read, output read
+  // Share the disparity memory between write-back, prefetch and output
   logic       output_row;
   logic [6:0] output_column;
   logic       output_issue;
@@ -1056,7 +1046,7 @@ module sequencer #(
   assign disparity_ce = disparity_write || disparity_read;
   assign disparity_we = disparity_write;
 
-  // Output pointer: words of the last iteration leave in pixel order
+  // Send the last iteration's words in pixel order
   always_ff @(posedge clk) begin
     if (reset) begin
       final_words <= '0;

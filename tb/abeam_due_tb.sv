@@ -81,6 +81,8 @@ module abeam_due_tb;
   real core_skew = 0.25;
   real apb_skew = 2.0;
   longint watchdog_cycles = 2000000;
+  longint quiet_cycles = 60000;
+  longint last_progress = 0;
   int lanes = 0;
   int slot_cycles = 0;
   logic [31:0] config_register = '0;
@@ -138,7 +140,6 @@ module abeam_due_tb;
   longint feat_taken_count = 0;
   bit feature_hold_off = 1'b0;
   bit flush_window = 1'b0;
-  bit sender_stop = 1'b0;
   int senders = 0;
   int gap_mode = 0;
   int stream_plan [$];
@@ -242,15 +243,16 @@ module abeam_due_tb;
     return offset < period - offset ? offset : period - offset;
   endfunction
 
-  // Move a reset edge 30 ps clear of both clocks' rising edges, so that its sampling is not a race
-  function automatic real clear_time(input real at, input real length);
-    real time_now;
-    time_now = at;
-    while (edge_distance(time_now, core_phase, core_period) < 0.03 || edge_distance(time_now, apb_phase, apb_period) < 0.03
-           || edge_distance(time_now + length, core_phase, core_period) < 0.03
-           || edge_distance(time_now + length, apb_phase, apb_period) < 0.03)
-      time_now += 0.011;
-    return time_now;
+  function automatic bit near_edge(input real at);
+    return edge_distance(at, core_phase, core_period) < 0.03 || edge_distance(at, apb_phase, apb_period) < 0.03;
+  endfunction
+
+  // Keep reset edges 30 ps clear of both clocks' rising edges, so that their sampling is not a race
+  function automatic real clear_time(input real at, input real first_length, input real second_length);
+    real start;
+    start = at;
+    while (near_edge(start) || near_edge(start + first_length) || near_edge(start + second_length)) start += 0.011;
+    return start;
   endfunction
 
   task automatic core_wait(input longint cycles);
@@ -366,8 +368,10 @@ module abeam_due_tb;
     if (feat_valid && feat_ready && !core_in_reset) accept_feature();
     if (checks_armed && disp_valid && disp_ready && !core_in_reset) check_disparity(disp_data);
 
-    if (core_cycle == watchdog_cycles) begin
-      fail($sformatf("watchdog after %0d core cycles: offering entry %0d word %0d, %0d tiles expected, output word %0d",
+    // Watchdogs: a run limit, and a limit on cycles with no transfer on any port
+    if ((feat_valid && feat_ready) || (disp_valid && disp_ready)) last_progress = core_cycle;
+    if (core_cycle == watchdog_cycles || core_cycle - last_progress > quiet_cycles) begin
+      fail($sformatf("watchdog at core cycle %0d: offering entry %0d word %0d, %0d tiles expected, output word %0d",
                      core_cycle, offer_entry, offer_index, expected_entries.size(), output_word));
       $finish;
     end
@@ -445,6 +449,8 @@ module abeam_due_tb;
                               input logic [3:0] strobe, output logic [31:0] read_data, output bit error,
                               output bit abandoned);
     int waits;
+    string kind;
+    kind = write ? "write" : "read";
     waits = 0;
     read_data = '0;
     error = 1'b0;
@@ -473,6 +479,7 @@ module abeam_due_tb;
           break;
         end
         if (apb_pready) begin
+          last_progress = core_cycle;
           read_data = apb_prdata;
           error = apb_pslverr;
           apb_done_time = $realtime;
@@ -480,7 +487,7 @@ module abeam_due_tb;
         end
         waits++;
         if (waits > 40) begin
-          fail($sformatf("APB %s of %03h not answered in 40 apb_clk cycles", write ? "write" : "read", address));
+          fail($sformatf("APB %s of %03h not answered in 40 apb_clk cycles", kind, address));
           abandoned = 1'b1;
           break;
         end
@@ -633,7 +640,7 @@ module abeam_due_tb;
         taken = 1'b1;
         break;
       end
-      if (!core_rst_n || sender_stop || generation != stream_generation) break;
+      if (!core_rst_n || generation != stream_generation) break;
     end
     feat_valid = 1'b0;
   endtask
@@ -642,7 +649,7 @@ module abeam_due_tb;
     int draw;
     if (gap_mode == 0) return 0;
     draw = $urandom_range(0, 999);
-    if (index == last) return draw < 700 ? $urandom_range(300, 3000) : 0;
+    if (index == last) return $urandom_range(300, 3000);
     if (draw < 3) return $urandom_range(200, 2000);
     if (draw < 300) return $urandom_range(1, 6);
     return 0;
@@ -771,16 +778,14 @@ module abeam_due_tb;
     drain($sformatf("entry %0d", entry));
   endtask
 
-  // Resets
+  // Resets, each held for its minimum length
   task automatic pulse_resets(input bit core, input bit apb, input real earliest);
     real core_length;
     real apb_length;
     real start;
     core_length = larger(64.0 * core_period, 5.0 * apb_period);
     apb_length = 8.0 * apb_period;
-    start = clear_time(earliest, core ? core_length : apb_length);
-    if (core && apb) start = clear_time(start, apb_length);
-    while (core && apb && edge_distance(start + core_length, core_phase, core_period) < 0.03) start += 0.011;
+    start = clear_time(earliest, core ? core_length : apb_length, apb ? apb_length : core_length);
     #(start - $realtime);
     if (core) begin
       core_rst_n = 1'b0;
@@ -791,22 +796,18 @@ module abeam_due_tb;
       apb_rst_n = 1'b0;
       apb_fall_time = $realtime;
     end
-    if (core && apb) begin
-      #(core_length);
-      core_rst_n = 1'b1;
-      core_rise_time = $realtime;
-      #(apb_length - core_length);
-      apb_rst_n = 1'b1;
-      apb_rise_time = $realtime;
-    end else if (core) begin
-      #(core_length);
-      core_rst_n = 1'b1;
-      core_rise_time = $realtime;
-    end else begin
-      #(apb_length);
-      apb_rst_n = 1'b1;
-      apb_rise_time = $realtime;
-    end
+    fork
+      if (core) begin
+        #(start + core_length - $realtime);
+        core_rst_n = 1'b1;
+        core_rise_time = $realtime;
+      end
+      if (apb) begin
+        #(start + apb_length - $realtime);
+        apb_rst_n = 1'b1;
+        apb_rise_time = $realtime;
+      end
+    join
   endtask
 
   // Wait until an access is served normally after a core reset
@@ -1554,10 +1555,14 @@ module abeam_due_tb;
       end
     end
 
+    // Limits from the schedule at 24 lanes, the slowest supported count
     case (test_name)
-      "workload": watchdog_cycles = 1500000;
-      "both_resets": watchdog_cycles = 1000000;
-      default: watchdog_cycles = 700000;
+      "workload": begin
+        watchdog_cycles = 1000000;
+        quiet_cycles = 300000;
+      end
+      "both_resets": watchdog_cycles = 600000;
+      default: watchdog_cycles = 450000;
     endcase
     $display("run %s: seed %0d, core_clk %0.3f ns, apb_clk phase %0.3f ns", test_name, seed, core_period, apb_phase);
     fork
