@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/abeam_due.toml
 
-.PHONY: all help bench mutants ci lock
+.PHONY: all help bench mutants ci ci-signoff
 
 all: help
 
@@ -28,3 +28,11 @@ bench:
 # Mutants and bench
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# Sign-off function checks that CI runs on every landing
+ci-signoff:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci
+
+# Everything CI runs
+ci:
+	bash .ci/steps
