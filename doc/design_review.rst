@@ -43,7 +43,7 @@ First review
    * - 6
      - Reset retiming and handshake outputs. A registered ready can complete a transfer after the logic has entered reset.
      - Medium
-     - Handshake outputs are their register ANDed with the inverted domain reset.
+     - Handshake outputs fall in the cycle in which the logic enters reset: the streaming ports' ready and valid registers clear on that edge, and ``apb_pready`` is ANDed with the inverted reset.
      - Bench assertion that no port transfers while its logic is in reset, in every reset run.
    * - 7
      - Flush abort. Returning only the input stage to the first left word hangs the stream or pairs a tile's context with the previous pyramid.
@@ -96,7 +96,7 @@ Second review
    * - 14
      - Reset through one retiming flop. A flop that samples the asynchronous assertion can go metastable and put parts of the domain into reset a cycle apart.
      - Medium
-     - Two plain flops follow the asynchronously reset stages, and only the second fans out. The minimum reset length includes the extra cycle.
+     - Three plain flops follow the asynchronously reset stages. The first feeds only the second, whose settled output drives the third (the domain reset) and the handshake output registers. The minimum reset length includes the extra cycles.
      - ``reset_synchronizer``. Resets at the minimum length in ``test=core_reset``, ``test=apb_reset`` and ``test=both_resets``.
    * - 15
      - Disable during a tile. Weight writes while the enable bit is 0 but a tile still runs would mix old and new weights.

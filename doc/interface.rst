@@ -132,7 +132,7 @@ An access completes with ``apb_pslverr`` high and no effect in these cases:
 Resets
 ------
 
-Each reset pin clears its own clock domain. The core domain holds everything but the APB side of the bridge. Both resets are asserted asynchronously and released synchronously by a synchronizer in their own domain. The domain's logic enters reset within two rising edges of its clock after the pin falls, and leaves it four edges after the pin rises.
+Each reset pin clears its own clock domain. The core domain holds everything but the APB side of the bridge. Both resets are asserted asynchronously and released synchronously by a synchronizer in their own domain. The domain's logic enters reset within three rising edges of its clock after the pin falls, and leaves it five edges after the pin rises.
 
 ========== ================================================ ===========================================
 Reset      Minimum low time                                 Why
@@ -149,7 +149,7 @@ Both clocks must run during either reset. A shorter reset is not supported.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-All core registers return to their reset values and every tile is discarded, whatever its phase. ``feat_ready`` and ``disp_valid`` fall in the cycle in which the core logic enters reset and stay low until after it leaves reset, so no word is transferred on either streaming port while the core is in reset. A word offered in the cycle after reset ends waits until ``feat_ready`` rises (at least five edges after ``core_rst_n`` rises) and is then taken as left word 0 of a new tile. The weight memory keeps its contents, except that a weight word whose eighth WDATA write was interrupted by the reset may or may not have been stored.
+All core registers return to their reset values and every tile is discarded, whatever its phase. ``feat_ready`` and ``disp_valid`` fall in the cycle in which the core logic enters reset and stay low until after it leaves reset, so no word is transferred on either streaming port while the core is in reset. A word offered in the cycle after reset ends waits until ``feat_ready`` rises (at least six edges after ``core_rst_n`` rises) and is then taken as left word 0 of a new tile. The weight memory keeps its contents, except that a weight word whose eighth WDATA write was interrupted by the reset may or may not have been stored.
 
 The APB side keeps running. An access in progress when the core enters reset, and not yet acknowledged by the core, completes with ``apb_pslverr`` high. One that the core had already acknowledged completes normally. An access that starts while the core is in reset, or whose first cycle is the first ``apb_clk`` cycle after ``core_rst_n`` rises, completes with ``apb_pslverr`` high and has no effect. An access that starts five or more ``apb_clk`` cycles after ``core_rst_n`` rises is served normally. One that starts in between is either served normally or refused with no effect.
 

@@ -193,7 +193,7 @@ core_clk   core_clk   0.943 ns in ``func``, 10 ns in ``shift``  Everything but t
 apb_clk    apb_clk    10 ns                                     APB side of ``apb_bridge``
 ========== ========== ========================================= ======================================
 
-Each reset pin reaches a ``reset_synchronizer`` in its own domain. Its first two stages are reset asynchronously and release the reset on clock edges. Their output passes two plain flip-flops in series, and only the second fans out. A single flop there could go metastable when the pin falls close to an edge and put parts of the domain into reset a cycle apart. Every other flip-flop uses the domain reset as a synchronous reset, because ASAP7 scan flip-flops have no asynchronous reset. Handshake outputs (``feat_ready``, ``disp_valid``, ``apb_pready``) are their register ANDed with the inverted domain reset. Every clock gate's enable is ORed with its domain's reset, so gated registers see clock edges during reset. Datapath registers that are always written before they are read have no reset.
+Each reset pin reaches a ``reset_synchronizer`` in its own domain. Its first two stages are reset asynchronously and release the reset on clock edges. Their output passes three plain flip-flops in series. The first can go metastable when the pin falls close to an edge, so it feeds only the second, whose output is settled. The third drives the domain reset. Every other flip-flop uses the domain reset as a synchronous reset, because ASAP7 scan flip-flops have no asynchronous reset. The handshake output registers of the streaming ports (``feat_ready``, ``disp_valid``) take the second stage's output and clear on the same edge as the domain enters reset, so the ports are driven straight from registers and fall in the cycle in which the logic enters reset. ``apb_pready`` is its register ANDed with the inverted APB domain reset, which its 4.5 ns budget allows. Every clock gate's enable is ORed with its domain's reset, so gated registers see clock edges during reset. Datapath registers that are always written before they are read have no reset.
 
 The bridge carries each APB access to the core with a four-phase request and acknowledge, each synchronized by two flip-flops, and holds address, data and read data stable while the other side samples them. The core's reset state is passed to the APB side through a synchronizer, so that an access during a core reset completes with an error.
 

@@ -37,6 +37,7 @@ module abeam_due #(
 
   logic clk;
   logic reset;
+  logic reset_ahead;
   logic apb_reset;
 
   assign clk = core_clk;
@@ -48,13 +49,15 @@ module abeam_due #(
   reset_synchronizer u_core_reset (
     .clk        (core_clk),
     .reset_n_in (core_rst_n),
-    .reset      (reset)
+    .reset       (reset),
+    .reset_ahead (reset_ahead)
   );
 
   reset_synchronizer u_apb_reset (
     .clk        (apb_clk),
     .reset_n_in (apb_rst_n),
-    .reset      (apb_reset)
+    .reset       (apb_reset),
+    .reset_ahead ()
   );
 
   // APB bridge and registers
@@ -170,6 +173,7 @@ module abeam_due #(
   input_stage u_input_stage (
     .clk              (clk),
     .reset            (reset),
+    .reset_ahead           (reset_ahead),
     .scan_en          (scan_en),
     .feat_valid       (feat_valid),
     .feat_ready       (feat_ready),
@@ -564,6 +568,7 @@ module abeam_due #(
   ) u_sequencer (
     .clk               (clk),
     .reset             (reset),
+    .reset_ahead            (reset_ahead),
     .scan_en           (scan_en),
     .flush             (ctrl_flush),
     .partial           (partial),

@@ -3,6 +3,7 @@
 module input_stage (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_ahead,
   input  logic         scan_en,
 
   input  logic         feat_valid,
@@ -111,8 +112,8 @@ module input_stage (
   (* keep *) logic ready_step;
 
   // Accept at the port
-  assign feat_ready = ready & ~reset;
-  assign accept = feat_valid & ready & ~reset;
+  assign feat_ready = ready;
+  assign accept = feat_valid & ready;
 
   // Discard words taken under a ready that was granted for a flush
   assign step = accept & ~flush_late;
@@ -270,8 +271,10 @@ module input_stage (
   assign ready_stay = ~(next_tile_first & hold_first) & ~(next_context & ctx_full_next);
   assign ready_step = ~(later_tile_first & hold_first) & ~(later_context & ctx_full_next);
 
+  // Clear ready on the edge where the domain enters reset, so that the port
+  // is driven straight from a register
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || reset_ahead) begin
       ready <= 1'b0;
     end else if (flush) begin
       ready <= 1'b1;

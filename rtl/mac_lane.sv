@@ -32,11 +32,22 @@ module mac_lane #(
   // clears the accumulator operand so that the product path has no mux.
   if (ACCUMULATE) begin : g_accumulator
     logic signed [23:0] addend;
+    logic [23:0]        extended;
+    logic [12:0]        low_sum;
+    logic [11:0]        high_sum;
+    logic [11:0]        high_sum_carry;
 
     assign addend = restart ? '0 : acc;
+    assign extended = 24'(product);
+
+    // Add as a carry select, because synthesis leaves a flat 24-bit adder as
+    // a ripple chain and the restart select already takes part of the cycle
+    assign low_sum = {1'b0, addend[11:0]} + {1'b0, extended[11:0]};
+    assign high_sum = addend[23:12] + extended[23:12];
+    assign high_sum_carry = addend[23:12] + extended[23:12] + 12'd1;
 
     always_ff @(posedge accumulator_clk) begin
-      acc <= addend + 24'(product);
+      acc <= {low_sum[12] ? high_sum_carry : high_sum, low_sum[11:0]};
     end
   end else begin : g_no_accumulator
     assign acc = '0;

@@ -9,6 +9,7 @@ module sequencer #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  reset_ahead,
   input  logic                  scan_en,
 
   // Control and status
@@ -1016,6 +1017,7 @@ module sequencer #(
   logic       disparity_write;
   logic       disparity_read;
   logic       disp_valid_hold;
+  logic       word_taken;
   logic       prefetch_disparity_read;
 
   assign prefetch_disparity_read = (disparity_fetch == FETCH_READ) && disparity_grant;
@@ -1056,7 +1058,12 @@ module sequencer #(
       output_arrived <= 1'b0;
       output_held <= 1'b0;
       disp_valid_hold <= 1'b0;
+      word_taken <= 1'b0;
     end else begin
+      // Count a taken word one cycle later, so that disp_ready, which arrives
+      // late at the east edge, reaches only a few registers
+      word_taken <= disp_valid_hold && disp_ready;
+
       if (update_start) begin
         final_words <= '0;
         output_reads <= '0;
@@ -1068,7 +1075,7 @@ module sequencer #(
         if (output_issue) begin
           output_reads <= output_reads + 9'd1;
         end
-        if (disp_valid_hold && disp_ready) begin
+        if (word_taken) begin
           output_taken <= output_taken + 9'd1;
         end
       end
@@ -1081,7 +1088,9 @@ module sequencer #(
         output_held <= 1'b0;
       end
 
-      if (output_held) begin
+      if (reset_ahead) begin
+        disp_valid_hold <= 1'b0;
+      end else if (output_held) begin
         disp_valid_hold <= 1'b1;
       end else if (disp_ready) begin
         disp_valid_hold <= 1'b0;
@@ -1118,6 +1127,6 @@ module sequencer #(
     end
   end
 
-  assign disp_valid = disp_valid_hold && !reset;
+  assign disp_valid = disp_valid_hold;
 
 endmodule

@@ -332,14 +332,14 @@ module abeam_due_tb;
     if (!core_rst_n) begin
       core_high_edges = 0;
       if (core_low_edges < 1000) core_low_edges++;
-      if (core_low_edges >= 3) core_reached_reset = 1'b1;
+      if (core_low_edges >= 4) core_reached_reset = 1'b1;
     end else begin
       core_low_edges = 0;
       if (core_high_edges < 1000) core_high_edges++;
-      if (core_high_edges > 5) core_reached_reset = 1'b0;
+      if (core_high_edges > 6) core_reached_reset = 1'b0;
     end
-    core_in_reset = core_reached_reset && (!core_rst_n || core_high_edges <= 4);
-    core_ready_low = core_reached_reset && (!core_rst_n || core_high_edges <= 5);
+    core_in_reset = core_reached_reset && (!core_rst_n || core_high_edges <= 5);
+    core_ready_low = core_reached_reset && (!core_rst_n || core_high_edges <= 6);
     if (core_in_reset && !was_in_reset) begin
       discard_tiles(0, "core reset");
       loading_serial = -1;
@@ -352,7 +352,7 @@ module abeam_due_tb;
       if (disp_valid && disp_ready) fail("disparity word taken while the core is in reset");
       if (disp_valid) fail("disp_valid high while the core is in reset");
     end
-    if (core_ready_low && feat_ready) fail("feat_ready high in core reset or within five core_clk edges after it");
+    if (core_ready_low && feat_ready) fail("feat_ready high in core reset or within six core_clk edges after it");
 
     // Check the output hold rule
     if (disp_waiting && core_rst_n) begin
@@ -382,16 +382,16 @@ module abeam_due_tb;
     if (!apb_rst_n) begin
       apb_high_edges = 0;
       if (apb_low_edges < 1000) apb_low_edges++;
-      if (apb_low_edges >= 3) apb_reached_reset = 1'b1;
+      if (apb_low_edges >= 4) apb_reached_reset = 1'b1;
     end else begin
       apb_low_edges = 0;
       if (apb_high_edges < 1000) apb_high_edges++;
-      if (apb_high_edges > 4) apb_reached_reset = 1'b0;
+      if (apb_high_edges > 5) apb_reached_reset = 1'b0;
     end
-    apb_in_reset = apb_reached_reset && (!apb_rst_n || apb_high_edges <= 4);
+    apb_in_reset = apb_reached_reset && (!apb_rst_n || apb_high_edges <= 5);
 
     // Data outputs are plain registers, so they clear one edge after the handshake output
-    apb_data_reset = apb_in_reset && (!apb_rst_n ? apb_low_edges >= 4 : 1'b1);
+    apb_data_reset = apb_in_reset && (!apb_rst_n ? apb_low_edges >= 5 : 1'b1);
     if (apb_in_reset) begin
       if (apb_psel && apb_penable && apb_pready) fail("APB transfer completed while the APB side is in reset");
       if (apb_pready) fail("apb_pready high while the APB side is in reset");
