@@ -328,10 +328,14 @@ module activation #(
     end
   end
 
+  // Write each byte under a constant index, because Yosys's reading of a
+  // part-select at a variable base kept only the first byte
   always_ff @(posedge clk) begin
     if (product_valid && product_gate == GATE_R) begin
-      for (int j = 0; j < GROUP; j++) begin
-        rh[8*(product_base + 4'(j)) +: 8] <= 8'(product[j] >>> 8);
+      for (int k = 0; k < 16; k++) begin
+        if (k >= int'(product_base) && k < int'(product_base) + GROUP) begin
+          rh[8*k +: 8] <= 8'(product[k - int'(product_base)] >>> 8);
+        end
       end
     end
   end
@@ -344,11 +348,13 @@ module activation #(
 
       always_ff @(posedge clk) begin
         if (product_valid && product_gate == GATE_Q) begin
-          for (int j = 0; j < GROUP; j++) begin
-            if (product_base < 4'(OUTPUTS)) begin
-              first_pass[3'(product_base + 4'(j))] <= blended[j];
-            end else begin
-              hidden[8*(product_base + 4'(j)) +: 8] <= blended[j];
+          for (int k = 0; k < 16; k++) begin
+            if (k >= int'(product_base) && k < int'(product_base) + GROUP) begin
+              if (k < OUTPUTS) begin
+                first_pass[k % OUTPUTS] <= blended[k - int'(product_base)];
+              end else begin
+                hidden[8*k +: 8] <= blended[k - int'(product_base)];
+              end
             end
           end
           if (product_base == 4'(OUTPUTS)) begin
@@ -361,8 +367,10 @@ module activation #(
     end else begin : g_one_pass
       always_ff @(posedge clk) begin
         if (product_valid && product_gate == GATE_Q) begin
-          for (int j = 0; j < GROUP; j++) begin
-            hidden[8*(product_base + 4'(j)) +: 8] <= blended[j];
+          for (int k = 0; k < 16; k++) begin
+            if (k >= int'(product_base) && k < int'(product_base) + GROUP) begin
+              hidden[8*k +: 8] <= blended[k - int'(product_base)];
+            end
           end
         end
       end
