@@ -35,3 +35,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, so scan_in and scan_out are connected only in the layout"
+
+# Scan ports in the functional mode, where scan_en holds the chains still:
+# half the core period, as the flow's SDC gives them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# Every port in scan shift, at 100 MHz: half the period outside the block
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

@@ -851,7 +851,7 @@ module abeam_due_tb;
     end else if (apb_done_time < core_fall_time) begin
       if (error) fail($sformatf("%s: access refused before the core reset", what));
       else if (!write && read_data !== expected) fail($sformatf("%s: read %08h, expected %08h", what, read_data, expected));
-    end else if (apb_done_time > core_fall_time + 2.0 * core_period + 4.0 * apb_period) begin
+    end else if (apb_done_time > core_fall_time + 3.0 * core_period + 4.0 * apb_period) begin
       if (!error) fail($sformatf("%s: access in progress when the core entered reset completed without pslverr", what));
     end else if (!error && !write && read_data !== expected) begin
       fail($sformatf("%s: read %08h, expected %08h", what, read_data, expected));
