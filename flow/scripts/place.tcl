@@ -1,0 +1,62 @@
+# Placement
+
+source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+source $project_root/flow/scripts/scan_stitch.tcl
+open_stage $run_dir/scan.odb
+set block [ord::get_db_block]
+
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# Tie cells next to their loads
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+# Place for timing
+progress "global placement"
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Stitch the chains by the flops' places
+progress "scan stitching"
+set chains [stitch_scan_chains $run_dir/scan_chains.txt]
+puts "place: stitched $chains scan chains"
+if {$chains != $scan_chains} { error "place: $chains scan chains, expected $scan_chains" }
+
+# Repair slew, capacitance and fanout, then setup, then legalize
+progress "repair_design"
+estimate_parasitics -placement
+repair_design
+progress "repair_timing"
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+progress "detailed placement"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check both supplies reach every cell
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Report timing at the slow corner before the clock tree
+progress "timing report"
+file mkdir $run_dir/reports
+estimate_parasitics -placement
+set report $run_dir/reports/place_timing.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -format summary -group_path_count 40 -endpoint_path_count 1 >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_design_area >> $report
+puts "place: [exec grep -E {^(tns|wns|worst slack)} $report]"
+report_design_area
+
+puts "place: write $::env(STAGE_DB)"
+write_db $::env(STAGE_DB)

@@ -1,0 +1,22 @@
+# Flow settings
+
+# Floorplan
+set utilization 0.52
+set aspect 1.2
+set core_margin 1.08
+set halo 2.0
+set input_channel 30.0
+set pyramid_channel 24.0
+set weight_gap 17.0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Placement
+set place_density 0.60
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Scan
+set scan_chains 8

@@ -1,0 +1,7 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+synth-lanes32,uncommitted,synth,,,,,,28811,"65,406 cells; LANES 32 chosen"
+synth-lanes48,uncommitted,synth,,,,,,30381,"78,148 cells"
+place-1,uncommitted,place,-202.9,-3217.6,4.5,0,,30048,"scan_en net unbuffered under case analysis"
+place-2,uncommitted,place,-134.9,-5920.0,4.5,0,,29429,"scan_en free in the flow; port and fanout paths fail"
+place-3,uncommitted,place,-2.1,-2.7,4.5,0,,29366,"repair_timing after repair_design; ci-flow 24 min"
+place-4,fe00884,place,-0.3,-0.3,4.5,0,,29420,"RTL at fe00884, flow uncommitted; ci-flow 26 min; early sdc passes"
