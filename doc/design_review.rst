@@ -59,17 +59,17 @@ First review
      - Lane choice. On the plan's estimates the lane rule picks 48 lanes, which leaves the 32-lane outline, weight bus and power figures stale.
      - Medium
      - The synthesized cell count decides between 32 and 48 lanes. At 48 the outline, weight bus and power are recomputed.
-     - First synthesis at 32 and 48 lanes, counts in ``runs/``.
+     - First synthesis at 32 and 48 lanes, counts in ``runs/lane-count.rst``.
    * - 10
      - Hidden macro placement. The hidden macro cannot sit beside the disparity macro under the pyramid.
      - Low
      - The hidden macro stands beside weight bank 1 at the south end of the middle column.
-     - Floorplan run with the macro placement check and a placed congestion map.
+     - The floorplan check of ``make ci-flow`` (macro places, orientations and halos) and the placed congestion map in ``runs/``.
    * - 11
      - SRAM input hold. The SRAM inputs need 50 ps of hold at every corner on 2,370 pins, which with balanced clocks takes thousands of hold buffers.
      - Medium
      - SRAM clock pins are tapped about 40 ps ahead of the registers that drive them.
-     - Clock-tree run reporting hold buffers and SRAM clock arrivals.
+     - Clock-tree run reporting hold buffers and SRAM clock arrivals (not yet run; the flow stops at placement).
 
 Second review
 -------------
