@@ -5,3 +5,4 @@ place-1,uncommitted,place,-202.9,-3217.6,4.5,0,,30048,"scan_en net unbuffered un
 place-2,uncommitted,place,-134.9,-5920.0,4.5,0,,29429,"scan_en free in the flow; port and fanout paths fail"
 place-3,uncommitted,place,-2.1,-2.7,4.5,0,,29366,"repair_timing after repair_design; ci-flow 24 min"
 place-4,fe00884,place,-0.3,-0.3,4.5,0,,29420,"RTL at fe00884, flow uncommitted; ci-flow 26 min; early sdc passes"
+ci-1,9eba53d,place,-0.3,-0.3,4.5,,,29420,"clean clone, bash .ci/run: 8 passed, 0 failed in 31 min; same figures as place-4"
