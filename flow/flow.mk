@@ -21,6 +21,18 @@ FLOW_RTL_SOURCES := $(abspath $(FLOW_RTL))
 FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 STAGE_SCRIPTS := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/settings.tcl
 
+# Stages rerun when the content of their inputs changes, not their dates, so
+# that a fresh checkout over a kept build folder redoes nothing. Each stage
+# depends on a stamp of its inputs' checksums, rewritten only when they differ.
+FLOW_STAMPS := $(FLOW_RUN)/stamps
+.PHONY: flow-always
+flow-always:
+define content_stamp
+	@mkdir -p $(dir $@)
+	@md5sum $(filter-out flow-always,$^) | sed 's| $(PROJECT_ROOT)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
 # Technology and the run-time platform: a tree of links to the kit's platform,
 # with the seven-metal technology LEF and without the resistances and tracks
 # of the dropped layers
@@ -32,15 +44,18 @@ SET_RC := $(PLATFORM_COPY)/setRC.tcl
 .PHONY: flow-tech
 flow-tech: $(PLATFORM_STAMP)
 
-$(PLATFORM_STAMP): $(PROJECT_ROOT)/flow/tech/seven_metal.py
+$(FLOW_STAMPS)/tech.md5: $(PROJECT_ROOT)/flow/tech/seven_metal.py $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef flow-always
+	$(content_stamp)
+
+$(PLATFORM_STAMP): $(FLOW_STAMPS)/tech.md5
 	rm -rf $(PLATFORM_COPY)
 	mkdir -p $(PLATFORM_COPY)
 	cp -rs $(FLOW_KIT)/. $(PLATFORM_COPY)/
 	rm $(PLATFORM_COPY)/setRC.tcl $(PLATFORM_COPY)/openRoad/make_tracks.tcl
 	grep -v -E -- '-via V[78] ' $(FLOW_KIT)/setRC.tcl > $(SET_RC)
 	grep -v -E '^make_tracks M[89] ' $(FLOW_KIT)/openRoad/make_tracks.tcl > $(PLATFORM_COPY)/openRoad/make_tracks.tcl
-	$(FLOW_PYTHON) $< $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(TECH_LEF)
-	touch $@
+	$(FLOW_PYTHON) $(PROJECT_ROOT)/flow/tech/seven_metal.py $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(TECH_LEF)
+	cp $< $@
 
 # Synthesis in OpenROAD-flow-scripts
 FLOW_ORFS := $(FLOW_RUN)/orfs
@@ -56,7 +71,10 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 .PHONY: flow-synth
 flow-synth: $(SYNTH_NETLIST) $(FLOW_CELLS)
 
-$(SYNTH_NETLIST): $(FLOW_RTL_SOURCES) $(PROJECT_ROOT)/flow/config.mk $(PLATFORM_STAMP)
+$(FLOW_STAMPS)/synth.md5: $(FLOW_RTL_SOURCES) $(PROJECT_ROOT)/flow/config.mk $(PLATFORM_STAMP) flow-always
+	$(content_stamp)
+
+$(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.md5
 	@mkdir -p $(dir $@)
 	rm -rf $(FLOW_ORFS_RESULTS) $(FLOW_ORFS_REPORTS)
 	$(MAKE) -C $(FLOW_HOME) -f Makefile synth \
@@ -71,7 +89,10 @@ $(SYNTH_NETLIST): $(FLOW_RTL_SOURCES) $(PROJECT_ROOT)/flow/config.mk $(PLATFORM_
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
 
-$(FLOW_CELLS): $(SYNTH_NETLIST) $(FLOW_SCRIPTS)/cell_count.py
+$(FLOW_STAMPS)/cells.md5: $(SYNTH_NETLIST) $(FLOW_SCRIPTS)/cell_count.py flow-always
+	$(content_stamp)
+
+$(FLOW_CELLS): $(FLOW_STAMPS)/cells.md5
 	$(FLOW_PYTHON) $(FLOW_SCRIPTS)/cell_count.py $(FLOW_ORFS_REPORTS)/synth_stat.txt $(FLOW_KIT)/lef $(LANES) | tee $@
 
 # Own stages in OpenROAD, each from the previous stage's database
@@ -94,16 +115,30 @@ flow-pdn: $(FLOW_PDN)
 flow-scan: $(FLOW_SCAN)
 flow-place: $(PLACED_DB)
 
-$(FLOW_FLOORPLAN): $(SYNTH_NETLIST) $(FLOW_CELLS) $(FLOW_SCRIPTS)/floorplan.tcl $(STAGE_SCRIPTS) $(PROJECT_ROOT)/constraints/func.sdc
+$(FLOW_STAMPS)/floorplan.md5: $(SYNTH_NETLIST) $(FLOW_CELLS) $(FLOW_SCRIPTS)/floorplan.tcl $(STAGE_SCRIPTS) \
+  $(PROJECT_ROOT)/constraints/func.sdc flow-always
+	$(content_stamp)
+
+$(FLOW_FLOORPLAN): $(FLOW_STAMPS)/floorplan.md5
 	$(call flow_stage,floorplan)
 
-$(FLOW_PDN): $(FLOW_FLOORPLAN) $(FLOW_SCRIPTS)/pdn.tcl
+$(FLOW_STAMPS)/pdn.md5: $(FLOW_FLOORPLAN) $(FLOW_SCRIPTS)/pdn.tcl $(STAGE_SCRIPTS) flow-always
+	$(content_stamp)
+
+$(FLOW_PDN): $(FLOW_STAMPS)/pdn.md5
 	$(call flow_stage,pdn)
 
-$(FLOW_SCAN): $(FLOW_PDN) $(FLOW_SCRIPTS)/scan.tcl
+$(FLOW_STAMPS)/scan.md5: $(FLOW_PDN) $(FLOW_SCRIPTS)/scan.tcl $(STAGE_SCRIPTS) flow-always
+	$(content_stamp)
+
+$(FLOW_SCAN): $(FLOW_STAMPS)/scan.md5
 	$(call flow_stage,scan)
 
-$(PLACED_DB): $(FLOW_SCAN) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl
+$(FLOW_STAMPS)/place.md5: $(FLOW_SCAN) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(STAGE_SCRIPTS) \
+  $(PROJECT_ROOT)/constraints/func.sdc flow-always
+	$(content_stamp)
+
+$(PLACED_DB): $(FLOW_STAMPS)/place.md5
 	$(call flow_stage,place)
 
 # Layout picture and congestion map
@@ -112,7 +147,10 @@ FLOW_IMAGES := $(FLOW_RUN)/images/placed.png $(FLOW_RUN)/images/congestion.png
 .PHONY: flow-images
 flow-images: $(FLOW_IMAGES)
 
-$(FLOW_IMAGES) &: $(PLACED_DB) $(FLOW_SCRIPTS)/images.tcl $(FLOW_SCRIPTS)/render.py
+$(FLOW_STAMPS)/images.md5: $(PLACED_DB) $(FLOW_SCRIPTS)/images.tcl $(FLOW_SCRIPTS)/render.py flow-always
+	$(content_stamp)
+
+$(FLOW_IMAGES) &: $(FLOW_STAMPS)/images.md5
 	$(call flow_stage,images)
 	$(FLOW_PYTHON) $(FLOW_SCRIPTS)/render.py $(FLOW_RUN)/images/layout.txt $(FLOW_RUN)/images/route.guide \
 	  $(FLOW_RUN)/images/placed.png $(FLOW_RUN)/images/congestion.png

@@ -1,0 +1,95 @@
+# Clock tree
+
+source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+source $project_root/flow/scripts/route_setup.tcl
+source $project_root/flow/scripts/cts_sram_taps.tcl
+open_corners $run_dir/placed.odb
+set block [ord::get_db_block]
+file mkdir $run_dir/reports
+set report $run_dir/reports/cts.rpt
+
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# The platform's clock wire is 51 ohm/um. The tree is routed on M5 and up,
+# so estimate it with M5 (19 ohm/um) to avoid oversized insertion delay.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the clock, so that the tree builder does not
+# balance them on a macro tree of their own
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+progress "disconnected [llength $sram_clocks] SRAM clock pins"
+
+# Build one tree per clock
+progress "clock_tree_synthesis"
+clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hang the SRAM clocks on the register tree, ahead of their registers
+progress "SRAM clock taps"
+set taps [tap_sram_clocks $sram_clocks $sram_clock_lead]
+
+# Legalize the tree and the taps
+detailed_placement
+estimate_parasitics -placement
+
+# Count the port budgets from the propagated clocks
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_clock_skew > $report
+report_clock_latency >> $report
+foreach corner {ss ff} {
+  report_line $report "before repair at $corner: setup [format %.1f [worst_slack_at $corner max]] ps, hold [format %.1f [worst_slack_at $corner min]] ps"
+}
+report_line $report "before repair tns at ss: [format %.1f [tns_at ss]] ps"
+report_clock_skew
+
+# Repair setup, then hold at both corners
+progress "repair_timing -setup"
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+progress "repair_timing -hold"
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+progress "inserted $hold_buffers hold buffers"
+
+# Legalize
+progress "detailed placement"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Report the tree, the SRAM clocks and timing at both corners
+progress "reports"
+report_line $report "hold buffers inserted: $hold_buffers"
+report_sram_clocks $taps $report
+report_register_arrivals $report
+report_clock_skew >> $report
+report_clock_skew -hold >> $report
+foreach corner {ss ff} {
+  report_line $report "after repair at $corner: setup [format %.1f [worst_slack_at $corner max]] ps, hold [format %.1f [worst_slack_at $corner min]] ps"
+}
+report_line $report "after repair tns at ss: [format %.1f [tns_at ss]] ps"
+report_tns >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_design_area >> $report
+report_design_area
+
+puts "cts: write $::env(STAGE_DB)"
+write_db $::env(STAGE_DB)

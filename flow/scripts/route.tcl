@@ -1,0 +1,46 @@
+# Detailed route
+
+source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+source $project_root/flow/scripts/route_setup.tcl
+read_db $run_dir/grt.odb
+file mkdir $run_dir/reports
+set report $run_dir/reports/route.rpt
+
+# Route on the global routes of the previous stage
+if {![grt::have_routes]} { error "route: grt.odb holds no global routes" }
+# The seven-metal technology keeps the cut layer V9 above M7 but no via on
+# it, and track assignment then crashes (signal 11) on the M7 straps while
+# it looks for V9's default via. Give V9 a default via of M7's width for the
+# run. The router never places it above the top layer M7, and the final
+# database is read back from the LEFs and the DEF without it.
+set tech [[ord::get_db] getTech]
+set via [odb::dbTechVia_create $tech V9_ROUTER_ONLY]
+foreach layer {M7 V9 Pad} {
+  odb::dbBox_create $via [$tech findLayer $layer] -16 -16 16 16
+}
+$via setDefault
+
+progress "detailed_route"
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route -output_drc $run_dir/reports/route_drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1
+
+# Stop on open nets and count the router's violations
+if {![design_is_routed]} { error "route: some nets are not routed" }
+set violations [drt::detailed_route_num_drvs]
+file delete $report
+report_line $report "router violations: $violations"
+
+# Fill the rows and connect the supplies of every new cell
+progress "fill"
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+report_design_area >> $report
+report_design_area
+
+puts "route: write $::env(STAGE_DB)"
+write_db $::env(STAGE_DB)
