@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/abeam_due.toml
 
-.PHONY: all help bench mutants ci ci-signoff
+.PHONY: all help bench mutants ci ci-signoff signoff signoff-run
 
 all: help
 
@@ -15,10 +15,13 @@ help:
 	@echo "make bench        signoff lock, design and bench checks on the RTL"
 	@echo "make synth        synthesis (LANES=32 by default)"
 	@echo "make place        floorplan, grid, scan swap and placement"
+	@echo "make route        clock tree, routing, fill, GDS, routed timing and picture"
+	@echo "make signoff      everything from the checkout to GDS, then signoff and the own checks"
 	@echo "make ci           what CI runs"
 
 -include model/model.mk
 -include flow/flow.mk
+-include flow/route.mk
 -include checks/checks.mk
 
 # Run the bench through signoff
@@ -36,3 +39,21 @@ ci-signoff:
 # Everything CI runs
 ci:
 	bash .ci/steps
+
+# Sign-off of the whole design: every result from the checkout to GDS, the
+# sign-off command, then the project's own checks on the same results. All
+# of them run, and the target fails if any failed.
+SIGNOFF_THREADS := 8
+SIGNOFF_OUT := build/signoff/abeam_due
+
+signoff-run:
+	@mkdir -p build/signoff
+	set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/abeam_due.log
+
+signoff: route route-power-sources
+	@status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -k checks checks-selftest route-gds-check-fails || status=1; \
+	grep -E '^SIGNOFF' build/signoff/abeam_due.log || status=1; \
+	echo "signoff: own checks and sign-off done, status $$status"; \
+	exit $$status

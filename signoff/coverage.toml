@@ -1,0 +1,1 @@
+# Abeam-DUE coverage exclusions
