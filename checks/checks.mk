@@ -90,3 +90,9 @@ check-scan-shift-bad:
 	$(call expect_failure,scan_shift,$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_shift.py \
 	  $(CHECKS_BAD)/scan_shift/sample.v $(CHECKS_BAD)/scan_shift/chains.txt --top scan_sample \
 	  --out $(CHECKS_BAD)/scan_shift/sim,did not shift the pattern)
+	@mv $(CHECKS_BAD)/scan_shift.log $(CHECKS_BAD)/scan_shift_skip.log
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_sample.py --stale-tie $(CHECKS_BAD)/scan_shift_tie
+	$(call expect_failure,scan_shift,$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_shift.py \
+	  $(CHECKS_BAD)/scan_shift_tie/sample.v $(CHECKS_BAD)/scan_shift_tie/chains.txt --top scan_sample \
+	  --out $(CHECKS_BAD)/scan_shift_tie/sim,more than one driver)
+	@mv $(CHECKS_BAD)/scan_shift.log $(CHECKS_BAD)/scan_shift_tie.log

@@ -14,6 +14,7 @@ CHAINS = 8
 PATTERN_BITS = 64
 HALF_PERIOD_NS = 5.0
 APB_OFFSET_NS = 2.5
+CLOCK_TO_Q_NS = 0.01
 CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+clock\s+(\w+)\s+length\s+(\d+)$")
 PORT_LINE = re.compile(r"^chain\s+(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\d+)$")
 HARMLESS = ("sorry: ifnone with an edge-sensitive path",)
@@ -86,7 +87,53 @@ def read_ports(path, top):
         for name in names.split(","):
             ports[name.strip()] = (direction, width.replace(" ", ""))
     scan_flops = len(re.findall(r"^\s*SDF\w+_ASAP7_75t_\w+\s", module.group(1), re.MULTILINE))
-    return ports, scan_flops
+    return ports, scan_flops, module.group(1)
+
+
+def output_pins(text):
+    pins = {}
+    for name, body in re.findall(r"\bmodule\s+(\w+)(.*?)\bendmodule", text, re.DOTALL):
+        pins[name] = set()
+        for names in re.findall(r"\boutput\s+(?:reg\s+|wire\s+|logic\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+?)\s*"
+                               r"(?=[;)]|,\s*(?:input|output|inout)\b)", body):
+            pins[name].update(part.strip() for part in names.split(",") if part.strip())
+    return pins
+
+
+def net_names(expression):
+    names = []
+    for part in expression.strip().strip("{}").split(","):
+        part = part.strip()
+        if part.startswith("\\") and re.fullmatch(r"[A-Za-z_][\w$]*", part[1:]):
+            part = part[1:]
+        if part and not re.match(r"^\d", part):
+            names.append(part)
+    return names
+
+
+def multiple_drivers(body, ports, pins):
+    # List the drivers of every net: input ports, cell outputs and assigns
+    drivers = {}
+    for name, (direction, width) in ports.items():
+        if direction != "input":
+            continue
+        bits = re.match(r"\[(\d+):(\d+)\]", width)
+        if bits:
+            low, high = sorted((int(bits.group(1)), int(bits.group(2))))
+            for bit in range(low, high + 1):
+                drivers.setdefault(f"{name}[{bit}]", []).append("input port")
+        else:
+            drivers.setdefault(name, []).append("input port")
+    for cell, instance, connections in re.findall(
+            r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", body, re.MULTILINE | re.DOTALL):
+        for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", connections):
+            if pin in pins.get(cell, ()):
+                for net in net_names(expression):
+                    drivers.setdefault(net, []).append(f"{cell} {instance}")
+    for target, source in re.findall(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", body, re.MULTILINE):
+        for net in net_names(target):
+            drivers.setdefault(net, []).append(f"assign from {source}")
+    return {net: sources for net, sources in drivers.items() if len(sources) > 1}
 
 
 def cell_models(out):
@@ -104,12 +151,26 @@ def cell_models(out):
     for path in sources:
         with open(path) as handle:
             text += handle.read() + "\n"
+
+    # Delay the flop and latch outputs. The clock tree has no delay in this
+    # simulation, so a flop behind fewer clock buffers would otherwise change
+    # its output before a later-clocked flop has sampled it.
+    text, delayed = re.subn(r"^(\s*buf)\s*(\((?:Q|QN), int_fwire_IQN?\);)",
+                            rf"\1 #({CLOCK_TO_Q_NS}) \2", text, flags=re.MULTILINE)
+    storage = len(re.findall(r"^module\s+(?:S?DFF|SDF|DHL|DLL)\w*\s*\(", text, re.MULTILINE))
+    if not delayed or delayed != storage:
+        fail("no models", f"delayed {delayed} outputs of {storage} flop and latch models in {directory}")
+
     models = os.path.join(out, "asap7_cells.v")
     with open(models, "w") as handle:
         handle.write(text)
         for suffix in ("L", "SL"):
             handle.write(re.sub(r"\b(\w+)_ASAP7_75t_R\b", r"\1_ASAP7_75t_" + suffix, text))
-    return models
+    pins = output_pins(text)
+    for suffix in ("L", "SL"):
+        pins.update({re.sub(r"_ASAP7_75t_R$", "_ASAP7_75t_" + suffix, name): outputs
+                     for name, outputs in pins.items() if name.endswith("_ASAP7_75t_R")})
+    return models, delayed, pins
 
 
 def testbench(top, ports, chains, patterns):
@@ -206,7 +267,7 @@ def main():
     print(f"scan_shift: {len(chains)} chains, {total} flops, from {args.chains}", flush=True)
     for chain, (clock, length) in sorted(chains.items()):
         print(f"scan_shift: chain {chain} clock {clock} length {length}", flush=True)
-    ports, scan_flops = read_ports(args.netlist, args.top)
+    ports, scan_flops, body = read_ports(args.netlist, args.top)
     print(f"scan_shift: {args.netlist}, top {args.top}, {len(ports)} ports, {scan_flops} scan flops", flush=True)
     needed = {"scan_en": "input", "scan_in": "input", "scan_out": "output"}
     needed.update({clock: "input" for clock, _ in chains.values()})
@@ -219,6 +280,22 @@ def main():
     if scan_flops != total:
         fail(f"{scan_flops} scan flops", f"the chains hold {total}")
 
+    # Refuse nets with more than one driver, which would only show as unknowns
+    models, delayed, pins = cell_models(out)
+    memories = sorted(glob.glob(os.path.join(ROOT, "tb", "sram", "*.v")))
+    for path in memories:
+        with open(path) as handle:
+            pins.update(output_pins(handle.read()))
+    contended = multiple_drivers(body, ports, pins)
+    for net, sources in sorted(contended.items())[:20]:
+        print(f"scan_shift: net {net} is driven by {', '.join(sources)}", flush=True)
+    if contended:
+        nets = sorted(contended)
+        fail(f"{len(nets)} net{'s' if len(nets) > 1 else ''} with more than one driver",
+             f"{', '.join(nets[:8])}{' and more' if len(nets) > 8 else ''} would contend in the simulation")
+    print(f"scan_shift: every net has one driver, cell models {models} "
+          f"with {delayed} flop and latch outputs delayed by {CLOCK_TO_Q_NS} ns", flush=True)
+
     # Write the testbench
     generator = random.Random(7)
     patterns = {}
@@ -228,9 +305,7 @@ def main():
     bench = os.path.join(out, "scan_shift_tb.sv")
     with open(bench, "w") as handle:
         handle.write(testbench(args.top, ports, chains, patterns))
-    models = cell_models(out)
-    memories = sorted(glob.glob(os.path.join(ROOT, "tb", "sram", "*.v")))
-    print(f"scan_shift: wrote {bench}, cell models {models}", flush=True)
+    print(f"scan_shift: wrote {bench}", flush=True)
 
     # Compile
     image = os.path.join(out, "scan_shift.vvp")

@@ -60,9 +60,7 @@ proc stitch_scan_chains {chain_file} {
     set old [$port getNet]
     if {$old ne "NULL"} {
       $port disconnect
-      if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-        odb::dbNet_destroy $old
-      }
+      remove_unloaded_net $old
     }
     $port connect $previous
 
@@ -82,6 +80,30 @@ proc stitch_scan_chains {chain_file} {
     }
   }
   return [llength $chains]
+}
+
+# Remove a net that drives nothing, with the buffers and tie cells that fed
+# it. Without this the buffer that held scan_out low stays on a net of the
+# port's name, which the written netlist then shows as a second driver.
+proc remove_unloaded_net {net} {
+  if {[llength [$net getBTerms]]} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} return
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs { remove_unloaded_net $input }
+  }
 }
 
 proc centre_x {inst} {
