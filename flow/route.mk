@@ -67,6 +67,20 @@ $(ROUTE_STAMPS)/route.md5: $(GRT_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scrip
 $(ROUTED_DB): $(ROUTE_STAMPS)/route.md5
 	$(call run_route_stage,route)
 
+# Timing ECO on the routed wires, with extracted parasitics at both corners
+ECO_DB := $(ROUTE_DIR)/eco.odb
+
+.PHONY: route-eco
+route-eco: $(ECO_DB)
+
+$(ROUTE_STAMPS)/eco.md5: $(ROUTED_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/eco.tcl $(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
+  $(PROJECT_ROOT)/constraints/func.sdc flow-always
+	$(content_stamp)
+
+$(ECO_DB): $(ROUTE_STAMPS)/eco.md5
+	$(call run_route_stage,eco_extract)
+	$(call run_route_stage,eco)
+
 # Final DEF and netlist, then the final database read back from the DEF
 FINAL_DB := $(ROUTE_DIR)/final.odb
 FINAL_DEF := $(ROUTE_DIR)/final.def
@@ -75,7 +89,7 @@ FINAL_NETLIST := $(ROUTE_DIR)/final.v
 .PHONY: route-final
 route-final: $(FINAL_DB)
 
-$(ROUTE_STAMPS)/finish.md5: $(ROUTED_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/finish.tcl flow-always
+$(ROUTE_STAMPS)/finish.md5: $(ECO_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/finish.tcl flow-always
 	$(content_stamp)
 
 $(FINAL_DEF): $(ROUTE_STAMPS)/finish.md5
@@ -183,7 +197,29 @@ $(POWER_SOURCES): $(FINAL_DEF) $(PROJECT_ROOT)/flow/scripts/power_sources.py
 	diff -u $(PROJECT_ROOT)/signoff/power_sources.toml $@
 
 # Pipes in these recipes must fail when their first command fails
-ROUTE_TARGETS := $(CTS_DB) $(GRT_DB) $(ROUTED_DB) $(FINAL_DEF) $(FINAL_DB) $(FINAL_GDS) $(ROUTE_TIMING) \
+ROUTE_TARGETS := $(CTS_DB) $(GRT_DB) $(ROUTED_DB) $(ECO_DB) $(FINAL_DEF) $(FINAL_DB) $(FINAL_GDS) $(ROUTE_TIMING) \
   route-gds-check-fails
 $(ROUTE_TARGETS): SHELL := /bin/bash
 $(ROUTE_TARGETS): .SHELLFLAGS := -o pipefail -c
+
+# Hand-off views: GDS, abstract LEF, Liberty a corner, netlist, SPEF and SDC
+HANDOFF_DIR := $(PROJECT_ROOT)/build/handoff
+HANDOFF_LIBS := $(HANDOFF_DIR)/abeam_due_ss.lib $(HANDOFF_DIR)/abeam_due_ff.lib
+
+.PHONY: handoff
+handoff: $(HANDOFF_LIBS) $(FINAL_GDS)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/abeam_due.gds
+	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/abeam_due.v
+	cp $(ROUTE_DIR)/final_ss.spef $(HANDOFF_DIR)/abeam_due_ss.spef
+	cp $(ROUTE_DIR)/final_ff.spef $(HANDOFF_DIR)/abeam_due_ff.spef
+	cp $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/abeam_due_ss.lib: $(ROUTE_DIR)/reports/final_timing_ss.rpt $(PROJECT_ROOT)/flow/scripts/handoff.tcl
+$(HANDOFF_DIR)/abeam_due_ff.lib: $(ROUTE_DIR)/reports/final_timing_ff.rpt $(PROJECT_ROOT)/flow/scripts/handoff.tcl
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/abeam_due_%.lib:
+	@mkdir -p $(HANDOFF_DIR)
+	cd $(ROUTE_DIR) && env $(ROUTE_ENV) CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) \
+	  -exit $(PROJECT_ROOT)/flow/scripts/handoff.tcl 2>&1 | tee $(ROUTE_DIR)/logs/handoff_$*.log
+$(HANDOFF_LIBS): SHELL := /bin/bash
+$(HANDOFF_LIBS): .SHELLFLAGS := -o pipefail -c

@@ -3,7 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $project_root/flow/scripts/route_setup.tcl
 read_process_libraries SS
-read_db $run_dir/routed.odb
+read_db $run_dir/eco.odb
 
 # Write the DEF before any extraction, which would drop the router's patches
 write_def $run_dir/final.def
