@@ -3,7 +3,7 @@
 # Included after flow/flow.mk, whose placed database, platform copy and
 # synthesized netlist it starts from
 ROUTE_DIR := $(PROJECT_ROOT)/build/route
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
 KLAYOUT ?= klayout
 
 ROUTE_ENV = PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(PLATFORM_COPY) FLOW_BUILD=$(FLOW_BUILD) \
