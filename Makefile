@@ -34,7 +34,7 @@ mutants:
 
 # Sign-off function checks that CI runs on every landing
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 
 # Everything CI runs
 ci:

@@ -43,7 +43,9 @@
       "+test=apb_reset",
       "+test=both_resets +seed=3",
       "+test=flush",
-      "+test=rewrite"
+      "+test=rewrite",
+      "+test=random +seed=4",
+      "+test=registers +period_ns=10"
     ]
   },
   "spec": "doc/spec.rst",

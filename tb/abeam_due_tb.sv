@@ -1352,6 +1352,40 @@ module abeam_due_tb;
     drain("tile after core reset");
   endtask
 
+  // Core reset at the end of an access that another follows at once
+  task automatic reset_after_access(input real delay, input bit write);
+    logic [31:0] read_data;
+    bit error;
+    bit abandoned;
+    real second_start;
+    apb_claim();
+    fork
+      begin
+        apb_transfer(1'b0, CONFIG, '0, 4'b0000, read_data, error, abandoned);
+        if (abandoned || error || read_data !== config_register)
+          fail($sformatf("CONFIG read already answered when the core reset began: %08h, pslverr %0d", read_data, error));
+        second_start = $realtime;
+        apb_transfer(write, write ? TILE : CONFIG, 32'h140, 4'b1111, read_data, error, abandoned);
+      end
+      begin
+        @(posedge apb_pready);
+        pulse_resets(1'b1, 1'b0, $realtime + delay);
+      end
+    join
+    apb_release();
+
+    // Judge the second access
+    if (core_fall_time + 3.0 * core_period < second_start) begin
+      if (abandoned || !error)
+        fail($sformatf("access started in core reset, %0.1f ns after pready, completed without pslverr", delay));
+    end else begin
+      judge_core_reset_access(write, config_register, read_data, error, abandoned,
+                              $sformatf("access after core reset %0.1f ns past pready", delay));
+    end
+    wait_after_core_reset();
+    reg_expect(TILE, TILE_RESET);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] read_data;
     bit error;
@@ -1361,6 +1395,10 @@ module abeam_due_tb;
     bring_up();
     set_disp_mode(0);
     for (int phase = 0; phase < 4; phase++) core_reset_case(phase);
+
+    // Sweep the reset over the last cycle of an access that another follows
+    for (int step = 0; step < 6; step++) reset_after_access(0.4 + 1.8 * step, step % 2 == 0);
+    $display("run %s: core reset swept over the end of back-to-back accesses", test_name);
 
     // Sweep the reset over every cycle of an access
     reg_read(CONFIG, read_data);
