@@ -33,3 +33,23 @@ Power
 -----
 
 The block has one supply, VDD and VSS, at 0.7 V typical. It takes its supply from the SoC's M7 grid at feed points on a 40 um pitch: VDD at x = 20 + 40i, y = 20 + 40j and VSS at x = 40 + 40i on the same rows, in um from the block's origin. The block's own static drop limit is 2.5% of the supply on each rail at the sustained workload, so the SoC's grid down to those points must be budgeted on top of it. The block uses no layer above M7.
+
+Views
+-----
+
+``make handoff`` writes the block's views to ``build/handoff/`` from the final database.
+
+=============================== ==========================================================
+File                            Content
+=============================== ==========================================================
+``abeam_due.gds``               Layout, routed and filled, on M1 to M7
+``abeam_due.lef``               Abstract with pins and obstructions on every used layer
+``abeam_due_ss.lib``            Timing model at SS, from the routed parasitics
+``abeam_due_ff.lib``            Timing model at FF, from the routed parasitics
+``abeam_due.v``                 Gate-level netlist, without taps and fill
+``abeam_due_ss.spef``           Extracted parasitics for the SS view
+``abeam_due_ff.spef``           Extracted parasitics for the FF view (the same RC rules)
+``func.sdc``, ``shift.sdc``     Constraints of the two modes
+=============================== ==========================================================
+
+Each timing model is written in a session with only its own corner loaded, and with ideal drivers at the inputs, so add your own driver when you time the block in the SoC. The SRAM macros have only a typical Liberty view, derated in the constraints, so both timing models are estimates.

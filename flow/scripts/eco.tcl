@@ -49,9 +49,9 @@ if {[worst_slack_at ss max] >= 0.0 && [worst_slack_at ss min] >= 0.0 && [worst_s
   exit
 }
 
-# Repair on the extracted parasitics, inside incremental global routing.
-# Cells that the repair leaves alone are locked, so that legalization moves
-# only new and resized cells.
+# Repair on the extracted parasitics, with new nets by estimate. Cells that
+# the repair leaves alone are locked, so that legalization moves only new
+# and resized cells.
 progress "repair"
 set before [net_signatures]
 set old_cells [dict create]
@@ -59,7 +59,6 @@ foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 set count [llength [$block getInsts]]
@@ -94,7 +93,14 @@ foreach net [$block getNets] {
   incr rerouted
 }
 report_line $report "nets rerouted: $rerouted"
-global_route -end_incremental -congestion_report_file $run_dir/reports/eco_congestion.rpt
+
+# Route globally again for the guides of the changed nets. Incremental
+# global routing stopped on the saved routes (GRT-0703), and a full pass
+# takes about a minute. The detailed router keeps the wires of every net
+# that still has them.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/eco_congestion.rpt -verbose
 
 # Route the changed nets. V9 gets the router-only default via, as in the
 # routing stage.
