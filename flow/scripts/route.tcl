@@ -22,7 +22,15 @@ $via setDefault
 
 progress "detailed_route"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $run_dir/reports/route_drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1
+# Stop after 24 passes. In the first full run the count fell to 14 by pass
+# 10, all M4 spacing between a macro's lowest pin and the macro abutting it
+# below, and passes 11 to 64 changed nothing in 75 minutes.
+detailed_route -output_drc $run_dir/reports/route_drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1 \
+  -droute_end_iter 24
+
+# Keep the routes before fill, so that a failure after this point does not
+# cost the routing
+write_db $run_dir/routed_unfilled.odb
 
 # Stop on open nets and count the router's violations
 if {![design_is_routed]} { error "route: some nets are not routed" }
