@@ -61,7 +61,7 @@ ROUTED_DB := $(ROUTE_DIR)/routed.odb
 .PHONY: route-detail
 route-detail: $(ROUTED_DB)
 
-$(ROUTE_STAMPS)/route.md5: $(GRT_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/route.tcl flow-always
+$(ROUTE_STAMPS)/route.md5: $(GRT_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/route.tcl $(PROJECT_ROOT)/flow/scripts/fill.tcl flow-always
 	$(content_stamp)
 
 $(ROUTED_DB): $(ROUTE_STAMPS)/route.md5
@@ -73,7 +73,7 @@ ECO_DB := $(ROUTE_DIR)/eco.odb
 .PHONY: route-eco
 route-eco: $(ECO_DB)
 
-$(ROUTE_STAMPS)/eco.md5: $(ROUTED_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/eco.tcl $(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
+$(ROUTE_STAMPS)/eco.md5: $(ROUTED_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/eco.tcl $(PROJECT_ROOT)/flow/scripts/eco_extract.tcl $(PROJECT_ROOT)/flow/scripts/fill.tcl \
   $(PROJECT_ROOT)/constraints/func.sdc flow-always
 	$(content_stamp)
 
@@ -89,7 +89,7 @@ FINAL_NETLIST := $(ROUTE_DIR)/final.v
 .PHONY: route-final
 route-final: $(FINAL_DB)
 
-$(ROUTE_STAMPS)/finish.md5: $(ECO_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/finish.tcl flow-always
+$(ROUTE_STAMPS)/finish.md5: $(ECO_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/finish.tcl $(PROJECT_ROOT)/flow/scripts/fill.tcl flow-always
 	$(content_stamp)
 
 $(FINAL_DEF): $(ROUTE_STAMPS)/finish.md5

@@ -2,6 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $project_root/flow/scripts/route_setup.tcl
+source $project_root/flow/scripts/fill.tcl
 open_corners $run_dir/routed.odb 1
 set block [ord::get_db_block]
 file mkdir $run_dir/reports

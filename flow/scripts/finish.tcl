@@ -2,6 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $project_root/flow/scripts/route_setup.tcl
+source $project_root/flow/scripts/fill.tcl
 read_process_libraries SS
 read_db $run_dir/eco.odb
 
