@@ -6,3 +6,5 @@ place-2,uncommitted,place,-134.9,-5920.0,4.5,0,,29429,"scan_en free in the flow;
 place-3,uncommitted,place,-2.1,-2.7,4.5,0,,29366,"repair_timing after repair_design; ci-flow 24 min"
 place-4,fe00884,place,-0.3,-0.3,4.5,0,,29420,"RTL at fe00884, flow uncommitted; ci-flow 26 min; early sdc passes"
 ci-1,9eba53d,place,-0.3,-0.3,4.5,,,29420,"clean clone, bash .ci/run: 8 passed, 0 failed in 31 min; same figures as place-4"
+route-2,uncommitted,global route,-24.2,-234.0,0.7,0,,30253,"clock tree 6,017 hold buffers; global route 0.10 adjustment"
+route-3,62f1a7b,detailed route,-25.2,-192.8,4.7,0,14,,"make signoff from a clean checkout; 14 M4 violations at abutted macros; fill failed (DPL-0050), routes lost"
