@@ -8,3 +8,4 @@ place-4,fe00884,place,-0.3,-0.3,4.5,0,,29420,"RTL at fe00884, flow uncommitted; 
 ci-1,9eba53d,place,-0.3,-0.3,4.5,,,29420,"clean clone, bash .ci/run: 8 passed, 0 failed in 31 min; same figures as place-4"
 route-2,uncommitted,global route,-24.2,-234.0,0.7,0,,30253,"clock tree 6,017 hold buffers; global route 0.10 adjustment"
 route-3,62f1a7b,detailed route,-25.2,-192.8,4.7,0,14,,"make signoff from a clean checkout; 14 M4 violations at abutted macros; fill failed (DPL-0050), routes lost"
+ci-2,60d4977,place,-0.3,-0.3,4.5,,,29419,"clean clone, bash .ci/run: 8 passed, 0 failed in 68 min; coverage 100% lines and branches"

@@ -25,7 +25,7 @@ Figures come from commit fe00884 (RTL) unless the source column says otherwise. 
 | Early sign-off of the placed database | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, all five pass | `make flow-early`, run place-4 |
 | Setup and hold at global route, SS and FF | not negative | setup -25.2 ps, TNS -192.8 ps at SS, hold +4.7 ps at FF | `runs/route-3.rst` |
 | Router violations | none | 14, at abutted macros | `runs/route-3.rst` |
-| Coverage | 90% of lines and branches | 100% and 100% | CI run on f0a771e |
+| Coverage | 90% of lines and branches | 100% and 100% | CI run on 60d4977 |
 | Static IR drop | 2.5% per rail | not yet measured (12.8 mV, 1.8%, by hand in `flow/scripts/pdn.tcl`) | open |
 | DRC, LVS, no M8, M9, V7 or V8 in the GDS | clean | not yet measured | open |
 
@@ -43,7 +43,7 @@ Open:
 * Two mutants survive. `u_mac_array.stage_valid` stuck at 1 only keeps a clock gate open, and bit 8 of the `corr_pixels_done` increment inverted cancels over every pair of pixels. Neither changes any output in a cycle-by-cycle comparison of all 12 bench runs (`tb/README.rst`), which is not a proof.
 * The bench runs at 32 lanes only.
 
-CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. Its last full run, on commit f0a771e, passed 7 of 8 steps: the SLVT step failed on a missing final netlist and was fixed in commit 57dd49b, where it gives 15.9% on the synthesized netlist. Coverage in that run: 100% of lines and branches, with one exclusion in `signoff/coverage.toml`.
+CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. Its last run, from a clean clone of commit 60d4977 with an empty HOME, passed all 8 steps in 68 minutes on a loaded machine. Coverage in that run: 100% of lines and branches, with one exclusion in `signoff/coverage.toml`.
 
 ## Own checks
 
