@@ -83,10 +83,13 @@ proc width {name} { return [um [[[macro $name] getMaster] getWidth]] }
 proc height {name} { return [um [[[macro $name] getMaster] getHeight]] }
 
 # Stack a column of macros from the north edge of the core down, on the M4 pitch
+# Stacked macros keep the gap stack_gap between them. Abutted, the lowest
+# pin of each (48 nm above its bottom edge) lies within the M4 spacing of the
+# obstruction of the macro below, and no route to it is legal.
 proc place_column {names x orientation} {
-  set y $::core_y1
+  set y [expr {$::core_y1 + $::stack_gap}]
   foreach name $names {
-    set y [expr {floor(($y - [height $name]) / 0.048 + 1e-6) * 0.048}]
+    set y [expr {floor(($y - $::stack_gap - [height $name]) / 0.048 + 1e-6) * 0.048}]
     place_macro -macro_name [[macro $name] getName] -location [list $x $y] -orientation $orientation
     puts [format "floorplan: %-12s %-16s at %8.3f %8.3f %s" $name [[[macro $name] getMaster] getName] $x $y $orientation]
   }

@@ -59,4 +59,3 @@ set hold_margin 10.0
 
 # Routing
 set route_adjustment 0.10
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

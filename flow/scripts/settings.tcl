@@ -8,6 +8,7 @@ set halo 2.0
 set input_channel 30.0
 set pyramid_channel 24.0
 set weight_gap 17.0
+set stack_gap 0.96
 
 # Routing
 set min_routing_layer M2
