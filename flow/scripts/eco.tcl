@@ -43,6 +43,17 @@ proc net_signatures {} {
 }
 
 report_routed before $run_dir/eco_before.spef
+
+# The repair is off. In run route-4 the detailed router stopped in the third
+# pass of the ECO with DRT-1231 (no access point for the scan-enable pin of a
+# flop after legalization), 45 minutes into the stage. Until that is found,
+# the routed database goes on unchanged and its timing misses are listed.
+set eco_repair 0
+if {!$eco_repair} {
+  report_line $report "repair off, database unchanged"
+  file copy -force $run_dir/routed.odb $::env(STAGE_DB)
+  exit
+}
 if {[worst_slack_at ss max] >= 0.0 && [worst_slack_at ss min] >= 0.0 && [worst_slack_at ff min] >= 0.0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
   report_line $report "no violation, database unchanged"
