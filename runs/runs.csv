@@ -9,3 +9,5 @@ ci-1,9eba53d,place,-0.3,-0.3,4.5,,,29420,"clean clone, bash .ci/run: 8 passed, 0
 route-2,uncommitted,global route,-24.2,-234.0,0.7,0,,30253,"clock tree 6,017 hold buffers; global route 0.10 adjustment"
 route-3,62f1a7b,detailed route,-25.2,-192.8,4.7,0,14,,"make signoff from a clean checkout; 14 M4 violations at abutted macros; fill failed (DPL-0050), routes lost"
 ci-2,60d4977,place,-0.3,-0.3,4.5,,,29419,"clean clone, bash .ci/run: 8 passed, 0 failed in 68 min; coverage 100% lines and branches"
+ci-3,9191205,place,,,,,,,"clean clone, bash .ci/run: 8 passed, 0 failed in 28 min"
+route-4,9191205 and fd402f9,sign-off,-2.2,-2.2,-16.9,0,0,30026,"0.96 um macro gap; router 0 violations at pass 9; ECO failed (DRT-1231) and is off; GDS; signoff run: misses slack, electrical, ir, rtl, routing rule check (DRT-0233)"
