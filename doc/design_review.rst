@@ -69,7 +69,7 @@ First review
      - SRAM input hold. The SRAM inputs need 50 ps of hold at every corner on 2,370 pins, which with balanced clocks takes thousands of hold buffers.
      - Medium
      - SRAM clock pins are tapped about 40 ps ahead of the registers that drive them.
-     - Clock-tree run reporting hold buffers and SRAM clock arrivals (not yet run; the flow stops at placement).
+     - Clock-tree run reporting hold buffers and SRAM clock arrivals: in run route-4 the SRAM clock pins led their registers by 27.1 to 48.2 ps at SS and 11.1 to 27.5 ps at FF, with 5,933 hold buffers at the tree and 435 at global route (``runs/route-4.rst``). Hold at the SRAM inputs still misses by up to 16.9 ps at FF after routing, with the timing ECO off.
 
 Second review
 -------------
