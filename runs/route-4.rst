@@ -129,6 +129,15 @@ remain:
   seven-metal technology;
 * record: no row yet in ``runs/signoff.csv``.
 
+The stale rows were removed, the misses listed with their figures and the
+constant outputs and unread inputs allowed (commit 3ecdcc0). ``signoff run
+signoff/abeam_due.toml -j 8 --record`` on the same results then ended::
+
+   SIGNOFF OPEN abeam_due (not signed off): 23 passed; open: rtl, routing, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 34 minutes and wrote ``runs/signoff.csv``. Its lines are in
+``runs/route-4-signoff.txt``.
+
 Figures of that run: 59,500 synthesized cells, 67,412 placed, cell area
 9,007 um2 and 55.1% utilization, 618 mm of wire and 686,685 vias, power
 151 mW in the sustained workload (123 mW of it in the SRAMs, by their

@@ -37,7 +37,7 @@ RTL figures come from commit fe00884. Layout figures come from run route-4 (`run
 
 The design is not signed off. RTL freeze: the RTL is frozen at commit fe00884, and from there on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
-Run route-4 took a clean checkout through the clock tree, global route with no overflow, detailed route to 0 violations, fill, the final database, the GDS, routed timing, `signoff run` in both modes at every check, and the own checks. The timing ECO on the routed database stopped in the detailed router with DRT-1231 and is turned off (`flow/scripts/eco.tcl`), so the routed database goes to GDS unrepaired. The first `signoff run` ended SIGNOFF FAIL only on pending rows that had nothing left under them. Those rows are removed, and the misses that remain are in `signoff/pending` with their figures. A second `signoff run` with `--record` was started on commit 3ecdcc0 to write `runs/signoff.csv`.
+Run route-4 took a clean checkout through the clock tree, global route with no overflow, detailed route to 0 violations, fill, the final database, the GDS, routed timing, `signoff run` in both modes at every check, and the own checks. The timing ECO on the routed database stopped in the detailed router with DRT-1231 and is turned off (`flow/scripts/eco.tcl`), so the routed database goes to GDS unrepaired. The first `signoff run` ended SIGNOFF FAIL only on pending rows that had nothing left under them. Those rows are removed, and the misses that remain are in `signoff/pending` with their figures. A second `signoff run` with `--record`, on commit 3ecdcc0 and the same results, ended SIGNOFF OPEN: 23 checks pass, and rtl, routing, ir, slack and electrical are open on their pending rows (`runs/route-4-signoff.txt`). It wrote `runs/signoff.csv`, which later runs compare against.
 
 Open:
 
