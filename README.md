@@ -46,6 +46,7 @@ Open:
 * Output ports: 24 meet logic with no buffer between.
 * The RTL comparison of the final netlist: 6 outputs and 377 registers differ, with unpaired registers on both sides. Not analysed yet. The six outputs are `disp_data[16]` to `disp_data[21]`, tied to 1 in the netlist, where the RTL holds unreset registers that are always loaded with 1.
 * The sign-off rule check of the routing stops with DRT-0233, since the derived seven-metal technology keeps the V9 and Pad layers with no via. The router itself reports 0 violations.
+* `make signoff` has not yet run end to end on one commit with the ECO off: run route-4 ran to the routed database on 9191205 and went on from there on fd402f9. The stages before the ECO do not read the files changed in between.
 * Two mutants survive. `u_mac_array.stage_valid` stuck at 1 only keeps a clock gate open, and bit 8 of the `corr_pixels_done` increment inverted cancels over every pair of pixels. Neither changes any output in a cycle-by-cycle comparison of all 12 bench runs (`tb/README.rst`), which is not a proof.
 * The bench runs at 32 lanes only.
 
