@@ -11,3 +11,4 @@ route-3,62f1a7b,detailed route,-25.2,-192.8,4.7,0,14,,"make signoff from a clean
 ci-2,60d4977,place,-0.3,-0.3,4.5,,,29419,"clean clone, bash .ci/run: 8 passed, 0 failed in 68 min; coverage 100% lines and branches"
 ci-3,9191205,place,,,,,,,"clean clone, bash .ci/run: 8 passed, 0 failed in 28 min"
 route-4,9191205 and fd402f9,sign-off,-2.2,-2.2,-16.9,0,0,30026,"0.96 um macro gap; router 0 violations at pass 9; ECO failed (DRT-1231) and is off; GDS; signoff run: misses slack, electrical, ir, rtl, routing rule check (DRT-0233)"
+ci-4,ae01089,place,,,,,,,"clean clone, bash .ci/run: 8 passed, 0 failed in 26 min; coverage 100% lines and branches"

@@ -30,7 +30,7 @@ RTL figures come from commit fe00884. Layout figures come from run route-4 (`run
 | LVS (metal and vias traced to the cells' pins; the kit has no deck) | clean | pass | run route-4 |
 | No M8, M9, V7 or V8 in the GDS | no shape | 0 shapes | `make check-gds-layers`, run route-4 |
 | Scan shift through every chain of the final netlist | every bit at each `scan_out` | 8 of 8 chains, 7,549 flops | `make check-scan-shift`, run route-4 |
-| Coverage | 90% of lines and branches | 100% and 100% | run route-4; CI run on 9191205 |
+| Coverage | 90% of lines and branches | 100% and 100% | run route-4; CI run on ae01089 |
 
 
 ## Status
@@ -50,7 +50,7 @@ Open:
 * Two mutants survive. `u_mac_array.stage_valid` stuck at 1 only keeps a clock gate open, and bit 8 of the `corr_pixels_done` increment inverted cancels over every pair of pixels. Neither changes any output in a cycle-by-cycle comparison of all 12 bench runs (`tb/README.rst`), which is not a proof.
 * The bench runs at 32 lanes only.
 
-CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. Its last run, from a clean clone of commit 9191205 with an empty HOME, passed all 8 steps in 28 minutes. Coverage in that run: 100% of lines and branches, with one exclusion in `signoff/coverage.toml`. The later commits change the ECO stage, the sign-off configuration, the pending list and the records.
+CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. Its last run, from a clean clone of commit ae01089 with an empty HOME, passed all 8 steps in 26 minutes. Coverage in that run: 100% of lines and branches, with one exclusion in `signoff/coverage.toml`. The later commits change only the README and the records.
 
 ## Own checks
 
