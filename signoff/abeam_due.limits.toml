@@ -3,7 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on synthesized cells: twice the planned 50,000
+# Cells: twice the planned 50,000, because synthesis settings alone move the
+# count by half. Sign-off reads the figure as the planned size and allows 1.5
+# times it in the synthesized netlist.
 cells = 100000
 
 [limits]
@@ -79,3 +81,9 @@ load_ff = 4.0
 figure = "frame_rate_fps"
 value = "1060.0e6 / (60.0 * bench_row_pair_cycles)"
 min = 70.0
+
+# Outline fixed at RTL freeze: 259.1 by 216.0 um, 1.2:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 55970.0
+max = 55980.0
