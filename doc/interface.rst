@@ -73,6 +73,8 @@ Bits         Field
              the change of the disparity in the final iteration, in units of 1/16
 ============ ===================================================================
 
+The confidence is a multiple of 64 below 65535, so bits 21:16 are always 1. The block drives these six bits as constants, and they read 1 at all times, also while ``disp_valid`` is low and during reset.
+
 Tiles leave in the order in which they were accepted. A tile's first word can leave before the tile has finished, because each pixel's word is sent after that pixel's last update. Backpressure never loses or repeats a word. While ``disp_ready`` is low the block keeps refining the current tile, loads the next tile and builds its correlation pyramid, but it does not start the next tile's first update until the last word of the current tile has been taken.
 
 Registers

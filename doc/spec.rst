@@ -162,6 +162,8 @@ Sequencer    ``sequencer``, ``register_file``,        Tile phases, slot schedule
 
 Wrappers keep kit cells out of the units: ``sram_256x64``, ``sram_256x128``, ``sram_256x32`` and ``sram_64x256`` for the macros, ``clock_gate`` for the ICG cell (test enable on ``scan_en``), ``synchronizer`` and ``reset_synchronizer``.
 
+The MAC array is idle in a cycle when ``op_valid`` was low in both of the two cycles before it. Outside reset, the clock of its lane operand and product registers is stopped while it is idle, and the staging, accumulator and adder-tree registers have gates of their own that open only for the beats that use them.
+
 Memories
 --------
 
@@ -183,6 +185,8 @@ Weights              fakeram7_64x256  2     One row a beat, from one bank at 24 
 
 The kit's fakeram simulation models OR a write into the stored word, and fakeram7_64x256 has no model, so the project simulates each macro with its own model (``tb/sram``): a write overwrites the word, a read returns the word in the next cycle, and a read in the cycle of a write returns the old word.
 
+Each wrapper clocks its macro through a ``clock_gate`` instance named ``u_clock_gate``, whose enable is the macro's ``ce`` and whose test enable is ``scan_en``. The macro sees a clock edge only at the end of a cycle in which it is read or written, and every write also raises ``ce``. The macro keeps its own ``ce_in`` on the same signal, and it latches its inputs only on an edge at which ``ce_in`` is 1, so the read data reaches the logic in the same cycle as with an ungated clock and holds its value between accesses as before. The gates are there because the macros' Liberty charges 1.345 pJ on every clock edge whether or not the macro is enabled, about 2.85 mW a macro at 1.06 GHz. In run route-4, whose SRAM clocks ran in every cycle, the SRAMs drew 123 mW of the block's 151 mW (an estimate, since it rests on the typical-only SRAM models).
+
 Clocks, resets and modes
 ------------------------
 
@@ -193,7 +197,7 @@ core_clk   core_clk   0.943 ns in ``func``, 10 ns in ``shift``  Everything but t
 apb_clk    apb_clk    10 ns                                     APB side of ``apb_bridge``
 ========== ========== ========================================= ======================================
 
-Each reset pin reaches a ``reset_synchronizer`` in its own domain. Its first two stages are reset asynchronously and release the reset on clock edges. Their output passes three plain flip-flops in series. The first can go metastable when the pin falls close to an edge, so it feeds only the second, whose output is settled. The third drives the domain reset. Every other flip-flop uses the domain reset as a synchronous reset, because ASAP7 scan flip-flops have no asynchronous reset. The handshake output registers of the streaming ports (``feat_ready``, ``disp_valid``) take the second stage's output and clear on the same edge as the domain enters reset, so the ports are driven straight from registers and fall in the cycle in which the logic enters reset. ``apb_pready`` is its register ANDed with the inverted APB domain reset, which its 4.5 ns budget allows. Every clock gate's enable is ORed with its domain's reset, so gated registers see clock edges during reset. Datapath registers that are always written before they are read have no reset.
+Each reset pin reaches a ``reset_synchronizer`` in its own domain. Its first two stages are reset asynchronously and release the reset on clock edges. Their output passes three plain flip-flops in series. The first can go metastable when the pin falls close to an edge, so it feeds only the second, whose output is settled. The third drives the domain reset. Every other flip-flop uses the domain reset as a synchronous reset, because ASAP7 scan flip-flops have no asynchronous reset. The handshake output registers of the streaming ports (``feat_ready``, ``disp_valid``) take the second stage's output and clear on the same edge as the domain enters reset, so the ports are driven straight from registers and fall in the cycle in which the logic enters reset. ``apb_pready`` is its register ANDed with the inverted APB domain reset, which its 4.5 ns budget allows. The enable of every clock gate in the logic is ORed with its domain's reset, so gated registers see clock edges during reset. The SRAM gates are the exception. They open on ``ce`` alone, because a macro holds no reset state. Datapath registers that are always written before they are read have no reset.
 
 The bridge carries each APB access to the core with a four-phase request and acknowledge, each synchronized by two flip-flops, and holds address, data and read data stable while the other side samples them. The core's reset state is passed to the APB side through a synchronizer, so that an access during a core reset completes with an error.
 

@@ -216,39 +216,43 @@ module abeam_due #(
   );
 
   sram_256x128 u_left (
-    .clk   (clk),
-    .ce    (left_ce),
-    .we    (left_we),
-    .addr  (left_addr),
-    .wdata (left_wdata),
-    .rdata (left_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (left_ce),
+    .we      (left_we),
+    .addr    (left_addr),
+    .wdata   (left_wdata),
+    .rdata   (left_rdata)
   );
 
   sram_256x128 u_right_a (
-    .clk   (clk),
-    .ce    (right_a_ce),
-    .we    (right_a_we),
-    .addr  (right_a_addr),
-    .wdata (right_a_wdata),
-    .rdata (right_a_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (right_a_ce),
+    .we      (right_a_we),
+    .addr    (right_a_addr),
+    .wdata   (right_a_wdata),
+    .rdata   (right_a_rdata)
   );
 
   sram_256x128 u_right_b (
-    .clk   (clk),
-    .ce    (right_b_ce),
-    .we    (right_b_we),
-    .addr  (right_b_addr),
-    .wdata (right_b_wdata),
-    .rdata (right_b_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (right_b_ce),
+    .we      (right_b_we),
+    .addr    (right_b_addr),
+    .wdata   (right_b_wdata),
+    .rdata   (right_b_rdata)
   );
 
   sram_256x128 u_context (
-    .clk   (clk),
-    .ce    (context_ce),
-    .we    (context_we),
-    .addr  (context_addr),
-    .wdata (context_wdata),
-    .rdata (context_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (context_ce),
+    .we      (context_we),
+    .addr    (context_addr),
+    .wdata   (context_wdata),
+    .rdata   (context_rdata)
   );
 
   // MAC array
@@ -365,138 +369,153 @@ module abeam_due #(
   );
 
   sram_256x64 u_pyramid_0 (
-    .clk   (clk),
-    .ce    (pyr_ce[0]),
-    .we    (pyr_we[0]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[0 +: 64]),
-    .rdata (pyr_rdata[0 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[0]),
+    .we      (pyr_we[0]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[0 +: 64]),
+    .rdata   (pyr_rdata[0 +: 64])
   );
 
   sram_256x64 u_pyramid_1 (
-    .clk   (clk),
-    .ce    (pyr_ce[1]),
-    .we    (pyr_we[1]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[64 +: 64]),
-    .rdata (pyr_rdata[64 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[1]),
+    .we      (pyr_we[1]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[64 +: 64]),
+    .rdata   (pyr_rdata[64 +: 64])
   );
 
   sram_256x64 u_pyramid_2 (
-    .clk   (clk),
-    .ce    (pyr_ce[2]),
-    .we    (pyr_we[2]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[128 +: 64]),
-    .rdata (pyr_rdata[128 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[2]),
+    .we      (pyr_we[2]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[128 +: 64]),
+    .rdata   (pyr_rdata[128 +: 64])
   );
 
   sram_256x64 u_pyramid_3 (
-    .clk   (clk),
-    .ce    (pyr_ce[3]),
-    .we    (pyr_we[3]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[192 +: 64]),
-    .rdata (pyr_rdata[192 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[3]),
+    .we      (pyr_we[3]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[192 +: 64]),
+    .rdata   (pyr_rdata[192 +: 64])
   );
 
   sram_256x64 u_pyramid_4 (
-    .clk   (clk),
-    .ce    (pyr_ce[4]),
-    .we    (pyr_we[4]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[256 +: 64]),
-    .rdata (pyr_rdata[256 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[4]),
+    .we      (pyr_we[4]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[256 +: 64]),
+    .rdata   (pyr_rdata[256 +: 64])
   );
 
   sram_256x64 u_pyramid_5 (
-    .clk   (clk),
-    .ce    (pyr_ce[5]),
-    .we    (pyr_we[5]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[320 +: 64]),
-    .rdata (pyr_rdata[320 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[5]),
+    .we      (pyr_we[5]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[320 +: 64]),
+    .rdata   (pyr_rdata[320 +: 64])
   );
 
   sram_256x64 u_pyramid_6 (
-    .clk   (clk),
-    .ce    (pyr_ce[6]),
-    .we    (pyr_we[6]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[384 +: 64]),
-    .rdata (pyr_rdata[384 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[6]),
+    .we      (pyr_we[6]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[384 +: 64]),
+    .rdata   (pyr_rdata[384 +: 64])
   );
 
   sram_256x64 u_pyramid_7 (
-    .clk   (clk),
-    .ce    (pyr_ce[7]),
-    .we    (pyr_we[7]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[448 +: 64]),
-    .rdata (pyr_rdata[448 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[7]),
+    .we      (pyr_we[7]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[448 +: 64]),
+    .rdata   (pyr_rdata[448 +: 64])
   );
 
   sram_256x64 u_pyramid_8 (
-    .clk   (clk),
-    .ce    (pyr_ce[8]),
-    .we    (pyr_we[8]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[512 +: 64]),
-    .rdata (pyr_rdata[512 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[8]),
+    .we      (pyr_we[8]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[512 +: 64]),
+    .rdata   (pyr_rdata[512 +: 64])
   );
 
   sram_256x64 u_pyramid_9 (
-    .clk   (clk),
-    .ce    (pyr_ce[9]),
-    .we    (pyr_we[9]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[576 +: 64]),
-    .rdata (pyr_rdata[576 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[9]),
+    .we      (pyr_we[9]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[576 +: 64]),
+    .rdata   (pyr_rdata[576 +: 64])
   );
 
   sram_256x64 u_pyramid_10 (
-    .clk   (clk),
-    .ce    (pyr_ce[10]),
-    .we    (pyr_we[10]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[640 +: 64]),
-    .rdata (pyr_rdata[640 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[10]),
+    .we      (pyr_we[10]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[640 +: 64]),
+    .rdata   (pyr_rdata[640 +: 64])
   );
 
   sram_256x64 u_pyramid_11 (
-    .clk   (clk),
-    .ce    (pyr_ce[11]),
-    .we    (pyr_we[11]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[704 +: 64]),
-    .rdata (pyr_rdata[704 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[11]),
+    .we      (pyr_we[11]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[704 +: 64]),
+    .rdata   (pyr_rdata[704 +: 64])
   );
 
   sram_256x64 u_pyramid_12 (
-    .clk   (clk),
-    .ce    (pyr_ce[12]),
-    .we    (pyr_we[12]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[768 +: 64]),
-    .rdata (pyr_rdata[768 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[12]),
+    .we      (pyr_we[12]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[768 +: 64]),
+    .rdata   (pyr_rdata[768 +: 64])
   );
 
   sram_256x64 u_pyramid_13 (
-    .clk   (clk),
-    .ce    (pyr_ce[13]),
-    .we    (pyr_we[13]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[832 +: 64]),
-    .rdata (pyr_rdata[832 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[13]),
+    .we      (pyr_we[13]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[832 +: 64]),
+    .rdata   (pyr_rdata[832 +: 64])
   );
 
   sram_256x64 u_pyramid_14 (
-    .clk   (clk),
-    .ce    (pyr_ce[14]),
-    .we    (pyr_we[14]),
-    .addr  (pyr_addr),
-    .wdata (pyr_wdata[896 +: 64]),
-    .rdata (pyr_rdata[896 +: 64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pyr_ce[14]),
+    .we      (pyr_we[14]),
+    .addr    (pyr_addr),
+    .wdata   (pyr_wdata[896 +: 64]),
+    .rdata   (pyr_rdata[896 +: 64])
   );
 
   // Activation
@@ -649,39 +668,43 @@ module abeam_due #(
   );
 
   sram_64x256 u_weight_0 (
-    .clk   (clk),
-    .ce    (weight_ce[0]),
-    .we    (weight_we[0]),
-    .addr  (weight_addr),
-    .wdata (weight_wdata),
-    .rdata (weight_rdata_0)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (weight_ce[0]),
+    .we      (weight_we[0]),
+    .addr    (weight_addr),
+    .wdata   (weight_wdata),
+    .rdata   (weight_rdata_0)
   );
 
   sram_64x256 u_weight_1 (
-    .clk   (clk),
-    .ce    (weight_ce[1]),
-    .we    (weight_we[1]),
-    .addr  (weight_addr),
-    .wdata (weight_wdata),
-    .rdata (weight_rdata_1)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (weight_ce[1]),
+    .we      (weight_we[1]),
+    .addr    (weight_addr),
+    .wdata   (weight_wdata),
+    .rdata   (weight_rdata_1)
   );
 
   sram_256x128 u_hidden (
-    .clk   (clk),
-    .ce    (hidden_ce),
-    .we    (hidden_we),
-    .addr  (hidden_addr),
-    .wdata (hidden_wdata),
-    .rdata (hidden_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (hidden_ce),
+    .we      (hidden_we),
+    .addr    (hidden_addr),
+    .wdata   (hidden_wdata),
+    .rdata   (hidden_rdata)
   );
 
   sram_256x32 u_disparity (
-    .clk   (clk),
-    .ce    (disparity_ce),
-    .we    (disparity_we),
-    .addr  (disparity_addr),
-    .wdata (disparity_wdata),
-    .rdata (disparity_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (disparity_ce),
+    .we      (disparity_we),
+    .addr    (disparity_addr),
+    .wdata   (disparity_wdata),
+    .rdata   (disparity_rdata)
   );
 
 endmodule

@@ -1119,14 +1119,20 @@ module sequencer #(
     end
   end
 
+  logic [9:0]  disp_confidence;
+  logic [15:0] disp_disparity;
+
   always_ff @(posedge clk) begin
     if (output_held && (!disp_valid_hold || disp_ready)) begin
       logic [15:0] change;
       change = output_word[31] ? 16'(-output_word[31:16]) : output_word[31:16];
-      disp_data <= {~(change << 6), output_word[15:0]};
+      disp_confidence <= ~change[9:0];
+      disp_disparity <= output_word[15:0];
     end
   end
 
+  // Tie the low six confidence bits, which 65535 - 64 x abs(U) always sets
+  assign disp_data = {disp_confidence, 6'b111111, disp_disparity};
   assign disp_valid = disp_valid_hold;
 
 endmodule
