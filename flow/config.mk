@@ -28,3 +28,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # Flat netlist, hierarchy joined with dots
 export SYNTH_HIERARCHICAL = 0
+
+# Keep the flops of register arrays under their RTL names, so that the
+# equivalence checks pair them by name
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_memories.tcl

@@ -71,7 +71,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 .PHONY: flow-synth
 flow-synth: $(SYNTH_NETLIST) $(FLOW_CELLS)
 
-$(FLOW_STAMPS)/synth.md5: $(FLOW_RTL_SOURCES) $(PROJECT_ROOT)/flow/config.mk $(PLATFORM_STAMP) flow-always
+$(FLOW_STAMPS)/synth.md5: $(FLOW_RTL_SOURCES) $(PROJECT_ROOT)/flow/config.mk $(FLOW_SCRIPTS)/synth_memories.tcl $(PLATFORM_STAMP) flow-always
 	$(content_stamp)
 
 $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.md5
