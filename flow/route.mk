@@ -30,6 +30,9 @@ $(ROUTE_PLACED): $(ROUTE_STAMPS)/placed.md5
 
 $(ROUTE_SYNTH): $(ROUTE_PLACED)
 
+# The clock tree stage orders the chains again by leaf clock net
+SCAN_CHAINS := $(ROUTE_DIR)/scan_chains.txt
+
 # Clock tree, timing repair at both corners
 CTS_DB := $(ROUTE_DIR)/cts.odb
 
@@ -37,7 +40,8 @@ CTS_DB := $(ROUTE_DIR)/cts.odb
 route-cts: $(CTS_DB)
 
 $(ROUTE_STAMPS)/cts.md5: $(ROUTE_PLACED) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/cts.tcl \
-  $(PROJECT_ROOT)/flow/scripts/cts_sram_taps.tcl $(PROJECT_ROOT)/constraints/func.sdc flow-always
+  $(PROJECT_ROOT)/flow/scripts/cts_sram_taps.tcl $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl \
+  $(FLOW_BUILD)/scan_chains.txt $(PROJECT_ROOT)/constraints/func.sdc flow-always
 	$(content_stamp)
 
 $(CTS_DB): $(ROUTE_STAMPS)/cts.md5

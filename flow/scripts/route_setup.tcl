@@ -51,6 +51,19 @@ proc tns_at {corner} {
   return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]]
 }
 
+# Repair hold with the kit's delay cells first, then with plain buffers
+# for what they leave. The platform bars every *xp* cell, the HB delay
+# cells among them, and BUFx2 alone took 5,933 hold buffers at the tree in
+# run route-4; with HB cells the same repair took 2,928 but left input
+# paths whose setup budget has no room for a 44 ps delay cell.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+}
+
 # Clock tree
 set cts_buffer BUFx12_ASAP7_75t_L
 set sram_clock_lead 40.0
@@ -59,3 +72,42 @@ set hold_margin 10.0
 
 # Routing
 set route_adjustment 0.10
+
+# Count the hold buffers by the class of the endpoints that they delay:
+# SRAM inputs, scan inputs, output ports, register data inputs, clock-gate
+# enables, or logic on the way to any of them
+proc hold_buffer_classes {inst depth} {
+  set classes {}
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getBTerms]]} { lappend classes port }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[string match hold* [$load getName]] && $depth < 50} {
+      lappend classes {*}[hold_buffer_classes $load [expr {$depth + 1}]]
+    } elseif {[[$load getMaster] isBlock]} {
+      lappend classes sram
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend classes [expr {[[$iterm getMTerm] getName] eq "SI" ? "scan" : "register"}]
+    } elseif {[string match ICG* $master]} {
+      lappend classes gate
+    } else {
+      lappend classes logic
+    }
+  }
+  return [lsort -unique $classes]
+}
+
+proc report_hold_buffers {report} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    dict incr counts [join [hold_buffer_classes $inst 0] +]
+    dict incr counts total
+  }
+  report_line $report "hold buffers in the design by endpoint class:"
+  foreach {class count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    report_line $report [format "  %6d %s" $count $class]
+  }
+}

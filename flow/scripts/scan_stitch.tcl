@@ -143,3 +143,153 @@ proc members_avoid_synchronizer_end {name} {
 proc is_synchronizer_first_stage {inst} {
   return [regexp {\.stage_1(\$|_reg|\[|$)} [$inst getName]]
 }
+
+# Scan chain order by clock leaf
+
+# Order each chain again once the tree is built, cluster by cluster of the
+# flops that share a leaf clock net, so that each shift path runs between
+# flops with nearly the same clock arrival. Stitched by place alone, the
+# chains crossed between leaf nets and clock-gate branches at almost every
+# flop, and the shift paths took 4,079 of the 6,367 hold buffers of run
+# route-4. Each chain keeps its flops, its ports and its first stage.
+proc reorder_scan_chains {chain_file new_file} {
+  set block [ord::get_db_block]
+  set input [open $chain_file]
+  set chains {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)} $line -> chain scan_in scan_out count]} {
+      lappend chains [list $chain $scan_in $scan_out $count {}]
+    } elseif {[regexp {^\s+(\S+)} $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "scan: $name of $chain_file is not in the design" }
+      set last [lindex $chains end]
+      lset chains end 4 [concat [lindex $last 4] [list $inst]]
+    }
+  }
+  close $input
+
+  set output [open $new_file w]
+  set crossings_before 0
+  set crossings_after 0
+  foreach entry $chains {
+    lassign $entry chain scan_in scan_out count members
+    if {[llength $members] != $count} { error "scan: chain $chain lists [llength $members] flops, not $count" }
+    incr crossings_before [leaf_crossings $members]
+
+    # Walk the leaf clusters from the chain's first flop, nearest first
+    set clusters [dict create]
+    foreach inst $members {
+      dict lappend clusters [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set first [lindex $members 0]
+    set x [centre_x $first]
+    set y [centre_y $first]
+    set order {}
+    while {[dict size $clusters]} {
+      set best ""
+      set best_distance 0
+      dict for {leaf insts} $clusters {
+        foreach inst $insts {
+          set distance [expr {abs([centre_x $inst] - $x) + abs([centre_y $inst] - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+          }
+        }
+      }
+      set remaining [dict get $clusters $best]
+      dict unset clusters $best
+      while {[llength $remaining]} {
+        set index 0
+        set best_distance -1
+        for {set i 0} {$i < [llength $remaining]} {incr i} {
+          set inst [lindex $remaining $i]
+          set distance [expr {abs([centre_x $inst] - $x) + abs([centre_y $inst] - $y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set index $i
+            set best_distance $distance
+          }
+        }
+        set inst [lindex $remaining $index]
+        set remaining [lreplace $remaining $index $index]
+        lappend order $inst
+        set x [centre_x $inst]
+        set y [centre_y $inst]
+      }
+    }
+    members_avoid_synchronizer_end order
+    incr crossings_after [leaf_crossings $order]
+
+    # Move the tail first: the buffer or port that took the old last flop's
+    # output takes the new last flop's
+    set old_last [[lindex $members end] findITerm QN]
+    set new_last [[lindex $order end] findITerm QN]
+    if {$old_last ne $new_last} {
+      set tail_load [chain_tail_load [$old_last getNet] $scan_out]
+      if {[llength $tail_load] != 1} { error "scan: the tail of chain $chain does not reach $scan_out" }
+      set tail_load [lindex $tail_load 0]
+      set old_net [$old_last getNet]
+      $tail_load disconnect
+      $tail_load connect [$new_last getNet]
+      # Keep the port's name on the port's net, or the netlist shows two
+      # drivers of one name
+      if {[$tail_load getName] eq $scan_out && [$old_net getName] eq $scan_out} {
+        $old_net rename "scan_[[lindex $members end] getName]"
+        [$new_last getNet] rename $scan_out
+      }
+    }
+
+    # Connect each SI to its new predecessor, the first to the chain's input
+    set head [[[lindex $members 0] findITerm SI] getNet]
+    set old_nets {}
+    set previous $head
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      set old [$si getNet]
+      if {$old ne $previous} {
+        $si disconnect
+        $si connect $previous
+        lappend old_nets [$old getName]
+      }
+      set previous [[$inst findITerm QN] getNet]
+    }
+    foreach name [lsort -unique $old_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} { remove_unloaded_net $net }
+    }
+
+    puts $output "chain $chain $scan_in $scan_out [llength $order]"
+    foreach inst $order { puts $output "  [$inst getName]" }
+  }
+  close $output
+  puts "scan: chains ordered by leaf clock net, $crossings_before leaf changes along the chains before, $crossings_after after"
+}
+
+# Count the places where a chain passes from one leaf clock net to another
+proc leaf_crossings {members} {
+  set count 0
+  set previous ""
+  foreach inst $members {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous} { incr count }
+    set previous $leaf
+  }
+  return $count
+}
+
+# The pin that carries a chain's last output to its scan_out port: the port
+# itself, or the input of the first buffer in front of it
+proc chain_tail_load {net scan_out} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $scan_out} { lappend loads $bterm }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    if {[llength [chain_tail_load [$output getNet] $scan_out]]} { lappend loads $iterm }
+  }
+  return $loads
+}
