@@ -3,6 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $project_root/flow/scripts/route_setup.tcl
 source $project_root/flow/scripts/cts_sram_taps.tcl
+source $project_root/flow/scripts/scan_stitch.tcl
 open_corners $run_dir/placed.odb
 set block [ord::get_db_block]
 file mkdir $run_dir/reports
@@ -15,16 +16,25 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # so estimate it with M5 (19 ohm/um) to avoid oversized insertion delay.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the clock, so that the tree builder does not
-# balance them on a macro tree of their own
+# Take the SRAM clocks off the tree, so that the tree builder does not
+# balance them on a macro tree of their own. Each SRAM's clock gate comes
+# off by its clock pin and keeps the macro on its output.
 set sram_clocks {}
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm clk]
-  lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set iterm [[$driver getInst] findITerm CLK]
+      # An ICGx1 takes the macro's 25 fF clock pin to 357 ps of slew at SS
+      [$driver getInst] swapMaster $sram_gate_master
+    }
+  }
+  lappend sram_clocks [list $inst $iterm [[$iterm getNet] getName]]
   $iterm disconnect
 }
-progress "disconnected [llength $sram_clocks] SRAM clock pins"
+progress "disconnected [llength $sram_clocks] SRAM clocks"
 
 # Build one tree per clock
 progress "clock_tree_synthesis"
@@ -40,6 +50,10 @@ set taps [tap_sram_clocks $sram_clocks $sram_clock_lead]
 # Legalize the tree and the taps
 detailed_placement
 estimate_parasitics -placement
+
+# Order the chains by leaf clock net
+progress "scan chain order"
+reorder_scan_chains $flow_build/scan_chains.txt $run_dir/scan_chains.txt
 
 # Count the port budgets from the propagated clocks
 set ::clock_tree_built 1
@@ -61,7 +75,7 @@ progress "repair_timing -setup"
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 progress "repair_timing -hold"
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 progress "inserted $hold_buffers hold buffers"
 
@@ -76,6 +90,7 @@ estimate_parasitics -placement
 # Report the tree, the SRAM clocks and timing at both corners
 progress "reports"
 report_line $report "hold buffers inserted: $hold_buffers"
+report_hold_buffers $report
 report_sram_clocks $taps $report
 report_register_arrivals $report
 report_clock_skew >> $report

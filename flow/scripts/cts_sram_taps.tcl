@@ -153,8 +153,7 @@ proc tap_sram_clocks {sram_clocks lead} {
   # Find each SRAM's registers
   set taps {}
   foreach entry $sram_clocks {
-    lassign $entry iterm net_name
-    set sram [$iterm getInst]
+    lassign $entry sram iterm net_name
     set name [$sram getName]
     if {$net_name ne "core_clk"} { error "cts: $name is clocked by $net_name" }
     set inputs [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "direction == input"]
@@ -166,13 +165,16 @@ proc tap_sram_clocks {sram_clocks lead} {
     }
     if {![llength $registers]} { error "cts: no register drives $name" }
 
-    # Put the last buffer outside the halo, on the pin's side of the macro
+    # Put the last buffer beside the SRAM's clock gate, or outside the halo
+    # on the pin's side of the macro where the SRAM has no gate
     lassign [$iterm getAvgXY] found x y
-    set box [$sram getBBox]
-    if {$x - [$box xMin] < [$box xMax] - $x} {
-      set x [expr {[$box xMin] - 3 * $dbu - [$master getWidth]}]
-    } else {
-      set x [expr {[$box xMax] + 3 * $dbu}]
+    if {[$iterm getInst] eq $sram} {
+      set box [$sram getBBox]
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - 3 * $dbu - [$master getWidth]}]
+      } else {
+        set x [expr {[$box xMax] + 3 * $dbu}]
+      }
     }
     dict set taps $name [dict create iterm $iterm x $x y $y registers $registers pin "$name/clk" \
       buffers {} source {} chain 0 correction 0.0 error 1e9 best {}]

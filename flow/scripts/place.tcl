@@ -23,6 +23,24 @@ set chains [stitch_scan_chains $run_dir/scan_chains.txt]
 puts "place: stitched $chains scan chains"
 if {$chains != $scan_chains} { error "place: $chains scan chains, expected $scan_chains" }
 
+# Buffer every port, so that no port meets logic directly. buffer_ports
+# skips scan_en, which the constraints hold by case analysis, so it gets
+# its buffer by hand.
+progress "port buffers"
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { lappend port_buffers $inst }
+  }
+}
+foreach inst [lsort -unique $port_buffers] { $inst setDoNotTouch 1 }
+puts "place: [llength [lsort -unique $port_buffers]] port buffers"
+
 # Repair slew, capacitance and fanout, then setup, then legalize
 progress "repair_design"
 estimate_parasitics -placement

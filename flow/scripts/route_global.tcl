@@ -30,11 +30,14 @@ report_line $report "before repair tns at ss: [format %.1f [tns_at ss]] ps"
 # the same place twice, so the repair times the new nets by estimate and a
 # second full global route follows.
 progress "repair on the global routes"
-repair_design
+# Keep 20% of slew in hand, because the routed wires of run route-4 took 55
+# pins over the limit by up to 12% where the global routes had met it
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 report_line $report "hold buffers inserted: [expr {[llength [$block getInsts]] - $before}]"
+report_hold_buffers $report
 detailed_placement
 check_placement -verbose
 progress "second global_route"
