@@ -9,17 +9,6 @@ set report $run_dir/reports/route.rpt
 
 # Route on the global routes of the previous stage
 if {![grt::have_routes]} { error "route: grt.odb holds no global routes" }
-# The seven-metal technology keeps the cut layer V9 above M7 but no via on
-# it, and track assignment then crashes (signal 11) on the M7 straps while
-# it looks for V9's default via. Give V9 a default via of M7's width for the
-# run. The router never places it above the top layer M7, and the final
-# database is read back from the LEFs and the DEF without it.
-set tech [[ord::get_db] getTech]
-set via [odb::dbTechVia_create $tech V9_ROUTER_ONLY]
-foreach layer {M7 V9 Pad} {
-  odb::dbBox_create $via [$tech findLayer $layer] -16 -16 16 16
-}
-$via setDefault
 
 progress "detailed_route"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -5,7 +5,9 @@ import argparse
 import re
 import sys
 
-DROPPED_LAYERS = {"M8", "V8", "M9", "V7"}
+# V9 and Pad go with M9: with M9 gone they connect to nothing, and a cut
+# layer without a via stops the router's rule check (DRT-0233)
+DROPPED_LAYERS = {"V7", "M8", "V8", "M9", "V9", "Pad"}
 
 
 def blocks(lines):
