@@ -22,6 +22,7 @@ help:
 -include model/model.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/handoff.mk
 -include checks/checks.mk
 
 # Run the bench through signoff

@@ -21,10 +21,12 @@ CHECK_SCAN_CHAINS ?= $(or $(SCAN_CHAINS),$(CHECKS_ROOT)/build/flow/scan_chains.t
 .PHONY: checks checks-bad checks-selftest
 .PHONY: check-four-state check-gds-layers check-slvt-share check-outline check-scan-shift check-scan-shift-sample
 .PHONY: check-four-state-bad check-gds-layers-bad check-slvt-share-bad check-outline-bad check-scan-shift-bad
+.PHONY: check-views check-views-bad
 
 checks: check-four-state check-gds-layers check-slvt-share check-outline check-scan-shift
 
-checks-bad: check-four-state-bad check-gds-layers-bad check-slvt-share-bad check-outline-bad check-scan-shift-bad
+checks-bad: check-four-state-bad check-gds-layers-bad check-slvt-share-bad check-outline-bad check-scan-shift-bad \
+  check-views-bad
 
 checks-selftest: check-scan-shift-sample checks-bad
 
@@ -96,3 +98,17 @@ check-scan-shift-bad:
 	  $(CHECKS_BAD)/scan_shift_tie/sample.v $(CHECKS_BAD)/scan_shift_tie/chains.txt --top scan_sample \
 	  --out $(CHECKS_BAD)/scan_shift_tie/sim,more than one driver)
 	@mv $(CHECKS_BAD)/scan_shift.log $(CHECKS_BAD)/scan_shift_tie.log
+
+# Ports and layers of the hand-off views
+CHECK_VIEWS_DIR ?= $(CHECKS_ROOT)/build/handoff
+VIEWS_CASES := $(CHECKS_ROOT)/tests/cases/views
+views_check = $(KLAYOUT_PYTHON) $(CHECKS_DIR)/views.py --lef $(1)/abeam_due.lef --liberty $(2) \
+  --netlist $(1)/abeam_due.v --pg-netlist $(1)/abeam_due_pg.v --gds $(3)
+
+check-views:
+	$(call run_check,views,$(call views_check,$(CHECK_VIEWS_DIR),$(CHECK_VIEWS_DIR)/abeam_due_ss.lib \
+	  $(CHECK_VIEWS_DIR)/abeam_due_ff.lib,$(CHECK_VIEWS_DIR)/abeam_due.gds))
+
+check-views-bad:
+	$(KLAYOUT_PYTHON) $(CHECKS_DIR)/bad_inputs.py gds-on-m8 $(CHECKS_BAD)/views/abeam_due.gds
+	$(call expect_failure,views,$(call views_check,$(VIEWS_CASES),$(VIEWS_CASES)/abeam_due.lib,$(CHECKS_BAD)/views/abeam_due.gds),ports differ.*above M7)

@@ -1,12 +1,84 @@
 Abeam-DUE integration notes
 ===========================
 
-Abeam-DUE is delivered as one flat hard block, ``abeam_due``, for the SoC's seven-metal stack. This note gives what you need to place it and connect it. The pins and registers are given in the Abeam-DUE interface document.
+Abeam-DUE is delivered as one flat hard block, ``abeam_due``, for the SoC's seven-metal ASAP7 stack. The block is 259.146 um wide and 216.0 um high (run route-4), routes signals on M2 to M7 and uses no layer above M7. This note gives what you need to place it, feed it, connect it and time it. The ports and registers are described in the Abeam-DUE interface document, and the floorplan inside the block in the Abeam-DUE specification, section Floorplan. Figures that rest on the SRAM macros, which have a typical-only Liberty view, are estimates.
 
-Clocks and resets
------------------
+Placement on the SoC grid
+-------------------------
 
-``core_clk`` runs at 1.06 GHz (0.943 ns) and ``apb_clk`` at 100 MHz. The two are asynchronous, and the block makes its own crossings. Both clocks must run whenever either reset is asserted. Each reset is asserted asynchronously, is synchronized inside the block, and has a minimum low time (64 ``core_clk`` and 5 ``apb_clk`` cycles for ``core_rst_n``, 8 ``apb_clk`` cycles for ``apb_rst_n``).
+The block takes its supply from the SoC's M7 grid at feed points on a 40 um pitch. Its own M7 straps run the full height of the block (y = 1.071 to 214.929 um), four straps of 0.544 um on a 0.704 um pitch in each column (run route-4). The feed points lie on these straps, in um from the block's origin:
+
+====== ============================ ===================================== ===============
+Rail   Feed points                  Strap columns                         Points
+====== ============================ ===================================== ===============
+VDD    x = 20 + 40i, y = 20 + 40j   x = 18.304 + 40i to 20.960 + 40i      30, i = 0 to 5,
+                                                                          j = 0 to 4
+VSS    x = 40 + 40i, y = 20 + 40j   x = 38.336 + 40i to 40.992 + 40i      30, i = 0 to 5,
+                                                                          j = 0 to 4
+====== ============================ ===================================== ===============
+
+Place the block so that every feed point lands on a feed of the SoC's grid of the same rail. The SoC's feeds are on the same 40 um pitch in both directions, so the block can move by whole multiples of 40 um.
+
+**Offset on the SoC's M7 grid, to be filled in: the block's origin sits at x = ___ um, y = ___ um from the SoC's feed origin.**
+
+Pins
+----
+
+Every signal pin sits on the block's edge. The order and layers below are those of the LEF abstract and DEF of run route-4, and the exact shapes are in the LEF.
+
+====== ================= ====== ======================================================================
+Edge   Position          Layer  Pins, in order along the edge
+====== ================= ====== ======================================================================
+West   x = 0,            M6     ``feat_valid`` (46.608), ``feat_ready`` (47.888), then ``feat_data[0]``
+       y = 46.608 to            to ``feat_data[127]`` upwards, 1.28 um apart
+       211.728
+East   x = 259.146,      M4,    Upwards: ``disp_data`` bits 0, 10 to 19, 1, 20 to 29, 2, 30, 31, 3, 4, 9,
+       y = 39.132 to     M6     5, then ``disp_valid``, bits 6 and 7, ``disp_ready`` and bit 8.
+       42.012                   ``disp_data[9]``, ``disp_valid`` and ``disp_ready`` are on M6, the other
+                                bits on M4
+North  y = 216,          M5     The APB port, interleaved, with ``apb_clk`` last at x = 133.692 and
+       x = 125.532 to           ``apb_rst_n`` at x = 127.548. The unread inputs ``apb_pprot[2]`` to
+       133.692                  ``apb_pprot[0]`` and ``apb_penable`` sit apart at x = 258.108 to 258.396
+South  y = 0,            M5     ``scan_in[0]`` to ``scan_in[7]`` (x = 0.732 to 1.404), ``core_clk`` (19.932),
+       x = 0.732 to             ``scan_out[7]`` down to ``scan_out[0]`` (129.180 to 129.852), ``scan_en``
+       130.044                  (129.948), ``core_rst_n`` (130.044)
+====== ================= ====== ======================================================================
+
+Keep-outs
+---------
+
+The abstract obstructs M1 to M7 and the threshold-voltage implant layers over the whole outline. The SoC may therefore route nothing over the block, and with the seven-metal stack no layer is left above it. Reach each signal pin from outside the edge on the pin's own layer. The supply is connected only at the feed points on M7. The technology keeps the V9 and Pad layers, which have no via, and the block has no shape on either.
+
+Clocks
+------
+
+``core_clk`` runs at 1.06 GHz (0.943 ns) and ``apb_clk`` at 100 MHz. The two are asynchronous, and the block makes its own crossings. The port registers see the clocks as follows in the sign-off run of run route-4, which counts the BUFx4 driver that the constraints put on every input:
+
+============ ======= ================================= ===================== ==============
+Clock        Corner  Mean arrival at port registers    Skew at port          Skew limit
+                                                       registers
+============ ======= ================================= ===================== ==============
+core_clk     SS      398.6 ps                          26.0 ps               47.2 ps
+core_clk     TT      300.1 ps                          20.8 ps               47.2 ps
+core_clk     FF      245.1 ps                          18.4 ps               47.2 ps
+apb_clk      SS      74.2 ps                           1.2 ps                500 ps
+apb_clk      TT      54.4 ps                           1.2 ps                500 ps
+apb_clk      FF      42.9 ps                           1.2 ps                500 ps
+============ ======= ================================= ===================== ==============
+
+Across all registers the skew is 116.8 ps, and the worst clock slew is 35.1 ps at TT against a limit of 60 ps (run route-4). The timing models carry the insertion without the port driver, as the earliest and latest clock-tree path over rise and fall. From run route-4 they give ``core_clk`` 289.5 to 452.7 ps at SS and 174.6 to 274.7 ps at FF, and ``apb_clk`` 52.3 to 64.0 ps at SS and 31.9 to 35.9 ps at FF. Balance the SoC's tree to these figures.
+
+Resets
+------
+
+Each reset is asserted asynchronously, is synchronized inside the block, and must stay low for its minimum time. Both clocks must run whenever either reset is asserted.
+
+============== ================================================
+Reset          Minimum low time
+============== ================================================
+``core_rst_n`` 64 ``core_clk`` cycles and 5 ``apb_clk`` cycles
+``apb_rst_n``  8 ``apb_clk`` cycles
+============== ================================================
 
 Port budgets
 ------------
@@ -27,29 +99,89 @@ Every input is taken to be driven by a BUFx4 cell, and every output to drive 4 f
 Test
 ----
 
-In functional mode ``scan_en`` must be held at 0. In scan shift both clocks run at 100 MHz, ``scan_en`` is 1 and both resets are held inactive. There are eight chains. Chains 0 to 6 shift on ``core_clk`` and chain 7 on ``apb_clk``, so no chain crosses a clock domain. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it.
+In functional mode ``scan_en`` must be held at 0. In scan shift both clocks run at 100 MHz, ``scan_en`` is 1 and both resets are held inactive. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it, and no chain crosses a clock domain. The chains of run route-4 are listed below. A full load takes 1,068 shift cycles, 10.68 us at 100 MHz. The scan flops have an inverting output only, so a chain with an odd number of inversions returns its pattern inverted at ``scan_out``.
+
+====== ========== ======= =========================
+Chain  Clock      Flops   Pattern at ``scan_out``
+====== ========== ======= =========================
+0      core_clk   1,067   inverted
+1      core_clk   1,068   not inverted
+2      core_clk   1,067   inverted
+3      core_clk   1,068   not inverted
+4      core_clk   1,067   inverted
+5      core_clk   1,068   not inverted
+6      core_clk   1,068   not inverted
+7      apb_clk    76      not inverted
+====== ========== ======= =========================
+
+The chain order is written by the flow to ``build/flow/scan_chains.txt``.
 
 Power
 -----
 
-The block has one supply, VDD and VSS, at 0.7 V typical. It takes its supply from the SoC's M7 grid at feed points on a 40 um pitch: VDD at x = 20 + 40i, y = 20 + 40j and VSS at x = 40 + 40i on the same rows, in um from the block's origin. The block's own static drop limit is 2.5% of the supply on each rail at the sustained workload, so the SoC's grid down to those points must be budgeted on top of it. The block uses no layer above M7.
+The block has one supply, VDD and VSS, at 0.7 V typical. Its own static drop limit is 2.5% of the supply (17.5 mV) on each rail at the sustained workload, and the drop of the SoC's grid down to the feed points comes on top of it. Sign-off took the power of the sustained workload (``test=workload``, mode ``func``, TT) and fed each rail ideally at its 30 feed points. Both tables are estimates from run route-4.
+
+============ =========
+Group        Power
+============ =========
+SRAMs        123.4 mW
+Clock tree   9.1 mW
+Registers    8.8 mW
+Logic        9.7 mW
+Total        151.1 mW
+============ =========
+
+Of the total, 3.1 mW is leakage at TT, and the average supply current is about 216 mA (run route-4, estimates).
+
+====== ======= ======== ==================================== =========
+Rail   Drop    Drop     Peak                                 Limit
+====== ======= ======== ==================================== =========
+VDD    7.20%   50.4 mV  ``u_pyramid_12`` (249.706, 194.064)  2.5%
+VSS    4.33%   30.3 mV  ``u_right_b`` (9.44, 172.8)          2.5%
+====== ======= ======== ==================================== =========
+
+The block thus takes 2.9 times its share of the budget on VDD and 1.7 times on VSS, so a SoC grid budgeted for 2.5% inside the block is short by the difference.
 
 Views
 -----
 
-``make handoff`` writes the block's views to ``build/handoff/`` from the final database.
+``make handoff`` writes the views to ``build/handoff/``. The timing views are at two corners, SS (0.63 V, 100 C) for setup and hold and FF (0.77 V, 0 C) for hold.
 
 =============================== ==========================================================
 File                            Content
 =============================== ==========================================================
-``abeam_due.gds``               Layout, routed and filled, on M1 to M7
-``abeam_due.lef``               Abstract with pins and obstructions on every used layer
+``abeam_due.gds``               Layout, routed and filled, on M1 to M7, as sign-off judged it
+``asap7_tech_7m.lef``           Seven-metal technology LEF
+``abeam_due.lef``               Abstract with pins, and obstructions on every layer used
 ``abeam_due_ss.lib``            Timing model at SS, from the routed parasitics
 ``abeam_due_ff.lib``            Timing model at FF, from the routed parasitics
 ``abeam_due.v``                 Gate-level netlist, without taps and fill
+``abeam_due_pg.v``              The same netlist with the VDD and VSS pins
 ``abeam_due_ss.spef``           Extracted parasitics for the SS view
-``abeam_due_ff.spef``           Extracted parasitics for the FF view (the same RC rules)
-``func.sdc``, ``shift.sdc``     Constraints of the two modes
+``abeam_due_ff.spef``           Extracted parasitics for the FF view
+``func.sdc``, ``shift.sdc``     Constraints of the two modes, as the block was signed off
+``ir/abeam_due_ir.txt``         Drop and peak of each rail, feed points and power by group
+``ir/VDD.png``, ``ir/VSS.png``  Drop maps
+``ir/power_sources.toml``       Feed points that the drop analysis used
+``MANIFEST``                    Every file with its commit, run and checksum
 =============================== ==========================================================
 
-Each timing model is written in a session with only its own corner loaded, and with ideal drivers at the inputs, so add your own driver when you time the block in the SoC. The SRAM macros have only a typical Liberty view, derated in the constraints, so both timing models are estimates.
+Each view names in its first line the commit that packed it and the run that made the results, where its format has comments. Each timing model is written in a session with only its own corner loaded, from the functional constraints without their input driver, so that no port driver is counted into its arcs. Add your own driver when you time the block in the SoC. The two SPEF files come from the same extraction rules and differ only in their date line. The timing models list VDD and VSS as plain inputs with no arcs. Both SDC files take their port budgets from the sign-off command's SDC helpers (``at_mean_arrival``), so read them where the sign-off command is installed or replace those budgets with your own.
+
+Building the technology and the views
+-------------------------------------
+
+The technology LEF is derived from the kit's by the flow's technology script, which removes M8, M9, V7, V8 and every via that touches them. ``make flow-tech`` writes it into the run-time platform under ``build/flow/platform/asap7/lef/``. ``make signoff`` builds every result from the checkout and signs it off, and ``make handoff HANDOFF_RUN=NAME`` then packs the views, with NAME the run that made the results (for example ``route-4``). The hand-off reads ``build/route/`` and ``build/signoff/abeam_due/`` and rebuilds neither. It fails unless sign-off judged exactly the final database, the GDS and the two SDC files that it packs, unless the technology script gives the technology LEF that sign-off read, and unless the parasitics were extracted from that database. It then checks the views as you will read them: the LEF, both timing models and both netlists must have the same ports, directions and bus widths, and neither the LEF nor the GDS may hold a shape on M8, M9, V7, V8, V9 or Pad. The MANIFEST is written only when that check passes. ``make check-views-bad`` shows the check failing on a bad set of views.
+
+What is not signed off
+----------------------
+
+The block is not signed off. The sign-off run of run route-4 ended SIGNOFF OPEN, and these items stand open:
+
+* Timing: setup misses by 2.2 ps at SS on one endpoint, and hold misses by 13.9 ps at SS (5 endpoints) and by 16.9 ps at FF (150 endpoints), in both modes. 55 pins exceed the 320 ps slew limit at SS. The timing models describe only the paths at the ports, so these misses inside the block do not show in them.
+* IR drop: 7.20% on VDD and 4.33% on VSS, against 2.5%.
+* 24 output ports meet logic with no buffer between.
+* The RTL comparison of the final netlist: 6 outputs and 377 registers differ from the RTL, not analysed yet.
+* The sign-off rule check of the routing stops on the V9 layer, which has no via in the seven-metal technology. The router itself reports no violation.
+* Run route-4 ran to the routed database on one commit and on to GDS and sign-off on a later one.
+* Every SRAM figure, in timing, power and drop, rests on the macros' typical-only Liberty.

@@ -102,7 +102,7 @@ FLOW_ENV = PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(PLATFORM_COPY) FLOW_BUILD
 flow_openroad = cd $(FLOW_RUN) && env $(FLOW_ENV) $(2) \
   $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/$(1).tcl
 flow_stage = @mkdir -p $(FLOW_RUN)/logs $(FLOW_RUN)/reports; \
-  $(call flow_openroad,$(1),STAGE_DB=$@) 2>&1 | tee $(FLOW_RUN)/logs/$(1).log
+  $(call flow_openroad,$(1),STAGE_DB=$@ $(2)) 2>&1 | tee $(FLOW_RUN)/logs/$(1).log
 
 FLOW_FLOORPLAN := $(FLOW_RUN)/floorplan.odb
 FLOW_PDN := $(FLOW_RUN)/pdn.odb
@@ -134,12 +134,24 @@ $(FLOW_STAMPS)/scan.md5: $(FLOW_PDN) $(FLOW_SCRIPTS)/scan.tcl $(STAGE_SCRIPTS) f
 $(FLOW_SCAN): $(FLOW_STAMPS)/scan.md5
 	$(call flow_stage,scan)
 
+# CI places by wirelength alone (PLACE_TIMING_DRIVEN=0), since its checks do
+# not read the placement's timing and the timing-driven passes take most of
+# the stage. The mode is part of the stage's inputs, so that make route never
+# takes such a placement.
+PLACE_TIMING_DRIVEN ?= 1
+PLACE_MODE := $(FLOW_STAMPS)/place_mode.txt
+
+$(PLACE_MODE): flow-always
+	@mkdir -p $(dir $@)
+	@echo "timing_driven $(PLACE_TIMING_DRIVEN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(FLOW_STAMPS)/place.md5: $(FLOW_SCAN) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(STAGE_SCRIPTS) \
-  $(PROJECT_ROOT)/constraints/func.sdc flow-always
+  $(PROJECT_ROOT)/constraints/func.sdc $(PLACE_MODE) flow-always
 	$(content_stamp)
 
 $(PLACED_DB): $(FLOW_STAMPS)/place.md5
-	$(call flow_stage,place)
+	$(call flow_stage,place,PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN))
 
 # Layout picture and congestion map
 FLOW_IMAGES := $(FLOW_RUN)/images/placed.png $(FLOW_RUN)/images/congestion.png
@@ -162,7 +174,9 @@ flow-check: $(PLACED_DB) $(FLOW_SCRIPTS)/check_floorplan.tcl
 	  | tee $(FLOW_RUN)/logs/check_floorplan.log
 
 # The floorplan check must fail on a copy of the database with one pyramid
-# bank flipped, and the constraint check on an SDC with a misnamed port
+# bank flipped, and the constraint check on an SDC with a misnamed port. The
+# constraint check on the bad SDC writes its report under bad/, because it
+# runs beside the check of the real SDC, which reads its own report back.
 FLOW_FLIPPED := $(FLOW_RUN)/bad/flipped.odb
 
 .PHONY: flow-check-fails
@@ -174,7 +188,9 @@ flow-check-fails: $(PLACED_DB) $(FLOW_SCRIPTS)/check_floorplan.tcl $(FLOW_SCRIPT
 	grep 'FAIL macros/orientation/u_pyramid_0' $(FLOW_RUN)/logs/check_flipped.log
 	@echo "flow-check-fails: the check rejected the flipped bank, as it must"
 	sed 's/get_ports feat_ready/get_ports feat_ready_n/' $(PROJECT_ROOT)/constraints/func.sdc > $(dir $(FLOW_FLIPPED))/func.sdc
-	$(call flow_openroad,ci_checks,CHECK_DB=$(PLACED_DB) MODE=func CHECK_SDC=$(dir $(FLOW_FLIPPED))/func.sdc) \
+	@mkdir -p $(dir $(FLOW_FLIPPED))/reports
+	$(call flow_openroad,ci_checks,CHECK_DB=$(PLACED_DB) MODE=func CHECK_SDC=$(dir $(FLOW_FLIPPED))/func.sdc \
+	  RUN_DIR=$(dir $(FLOW_FLIPPED))) \
 	  > $(FLOW_RUN)/logs/ci_checks_misnamed.log 2>&1 || true
 	grep -E 'WARNING STA.*feat_ready_n' $(FLOW_RUN)/logs/ci_checks_misnamed.log
 	@echo "flow-check-fails: the constraint check caught the misnamed port, as it must"
@@ -192,11 +208,17 @@ flow-ci-checks: $(PLACED_DB) $(FLOW_SCRIPTS)/ci_checks.tcl $(PROJECT_ROOT)/const
 # Sign-off's early checks of the placed database
 .PHONY: flow-early
 flow-early: $(PLACED_DB)
-	signoff run $(PROJECT_ROOT)/signoff/abeam_due.toml --early $(PLACED_DB) --out $(FLOW_BUILD)/early
+	signoff run $(PROJECT_ROOT)/signoff/abeam_due.toml --early $(PLACED_DB) -j $(FLOW_THREADS) --out $(FLOW_BUILD)/early
 
-# Continuous integration: synthesis through placement, and every check
+# Continuous integration: synthesis through placement, then the checks of the
+# placed database side by side. They only read it, so the inner make takes
+# it as done (-o) and leaves the stages' stamps alone, which other makes in
+# CI read at the same time.
+CI_CHECK_JOBS := 3
+
 .PHONY: ci-flow synth place
-ci-flow: flow-ci-checks flow-check flow-check-fails
+ci-flow: $(PLACED_DB)
+	$(MAKE) -j $(CI_CHECK_JOBS) -O -o $(PLACED_DB) flow-ci-checks flow-check flow-check-fails
 synth: flow-synth
 place: flow-place
 

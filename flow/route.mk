@@ -205,25 +205,3 @@ ROUTE_TARGETS := $(CTS_DB) $(GRT_DB) $(ROUTED_DB) $(ECO_DB) $(FINAL_DEF) $(FINAL
   route-gds-check-fails
 $(ROUTE_TARGETS): SHELL := /bin/bash
 $(ROUTE_TARGETS): .SHELLFLAGS := -o pipefail -c
-
-# Hand-off views: GDS, abstract LEF, Liberty a corner, netlist, SPEF and SDC
-HANDOFF_DIR := $(PROJECT_ROOT)/build/handoff
-HANDOFF_LIBS := $(HANDOFF_DIR)/abeam_due_ss.lib $(HANDOFF_DIR)/abeam_due_ff.lib
-
-.PHONY: handoff
-handoff: $(HANDOFF_LIBS) $(FINAL_GDS)
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/abeam_due.gds
-	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/abeam_due.v
-	cp $(ROUTE_DIR)/final_ss.spef $(HANDOFF_DIR)/abeam_due_ss.spef
-	cp $(ROUTE_DIR)/final_ff.spef $(HANDOFF_DIR)/abeam_due_ff.spef
-	cp $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
-
-$(HANDOFF_DIR)/abeam_due_ss.lib: $(ROUTE_DIR)/reports/final_timing_ss.rpt $(PROJECT_ROOT)/flow/scripts/handoff.tcl
-$(HANDOFF_DIR)/abeam_due_ff.lib: $(ROUTE_DIR)/reports/final_timing_ff.rpt $(PROJECT_ROOT)/flow/scripts/handoff.tcl
-$(HANDOFF_LIBS): $(HANDOFF_DIR)/abeam_due_%.lib:
-	@mkdir -p $(HANDOFF_DIR)
-	cd $(ROUTE_DIR) && env $(ROUTE_ENV) CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) \
-	  -exit $(PROJECT_ROOT)/flow/scripts/handoff.tcl 2>&1 | tee $(ROUTE_DIR)/logs/handoff_$*.log
-$(HANDOFF_LIBS): SHELL := /bin/bash
-$(HANDOFF_LIBS): .SHELLFLAGS := -o pipefail -c

@@ -13,9 +13,10 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
-# Place for timing
+# Place for timing, or by wirelength alone where CI asks for it
 progress "global placement"
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+set timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
+global_placement {*}[expr {$timing_driven ? {-timing_driven} : {}}] -density $place_density -pad_left 1 -pad_right 1
 
 # Stitch the chains by the flops' places
 progress "scan stitching"
@@ -29,17 +30,15 @@ if {$chains != $scan_chains} { error "place: $chains scan chains, expected $scan
 progress "port buffers"
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port_buffer -net_name scan_en_buffered
-set port_buffers {}
+set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} { lappend port_buffers $inst }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { incr port_buffers }
   }
 }
-foreach inst [lsort -unique $port_buffers] { $inst setDoNotTouch 1 }
-puts "place: [llength [lsort -unique $port_buffers]] port buffers"
+puts "place: $port_buffers port buffers"
 
 # Repair slew, capacitance and fanout, then setup, then legalize
 progress "repair_design"
