@@ -44,19 +44,6 @@ proc net_signatures {} {
 
 report_routed before $run_dir/eco_before.spef
 
-# The repair is off. In run route-4 the detailed router stopped in the third
-# pass of the ECO with DRT-1231 (no access point for the scan-enable pin of a
-# flop after legalization), 45 minutes into the stage. Until that is found,
-# the routed database goes on unchanged and its timing misses are listed.
-set eco_repair 0
-if {!$eco_repair} {
-  report_line $report "repair off, database unchanged"
-  file copy -force $run_dir/routed.odb $::env(STAGE_DB)
-  # The copy keeps the routed database's date; give it the stage's own, or
-  # make would run the stage again
-  file mtime $::env(STAGE_DB) [clock seconds]
-  exit
-}
 if {[worst_slack_at ss max] >= 0.0 && [worst_slack_at ss min] >= 0.0 && [worst_slack_at ff min] >= 0.0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
   report_line $report "no violation, database unchanged"
@@ -73,15 +60,21 @@ if {[worst_slack_at ss max] >= 0.0 && [worst_slack_at ss min] >= 0.0 && [worst_s
 progress "repair"
 set before [net_signatures]
 set old_cells [dict create]
+set old_places [dict create]
 foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] [[$inst getMaster] getName]
+  dict set old_places [$inst getName] [$inst getLocation]
 }
 remove_fillers
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# Keep 10 ps of setup in hand for the nets routed again: on the routed
+# database of run route-4 a repair to 0 ps came out at -12.7 ps once 11,440
+# nets beside the new cells were routed again
+repair_timing -setup -setup_margin 10.0 -skip_last_gasp
 set count [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 report_line $report "hold buffers inserted: [expr {[llength [$block getInsts]] - $count}]"
+report_hold_buffers $report
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -100,11 +93,69 @@ check_placement -verbose
 
 # Reroute every net whose pins changed or moved
 set after [net_signatures]
-set rerouted 0
+set changed_nets [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  dict set changed_nets $name $net
+}
+report_line $report "nets changed by the repair: [dict size $changed_nets]"
+
+# Reroute the nets at the pins beside every new, resized or moved cell as
+# well: cells within 0.5 um in its row and in the rows that touch it. In run route-4 the detailed router stopped with DRT-1231 on the
+# scan-enable pin of a flop whose net the repair had not touched: an old
+# wire next to a new cell was ripped up in a later pass, and the pin had
+# no access point left for it.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne [[$inst getMaster] getName]
+      || [dict get $old_places $name] ne [$inst getLocation]} {
+    lappend changed_cells $inst
+  }
+}
+set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+set cells_in_bin [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend cells_in_bin $bx,$by $inst
+    }
+  }
+}
+set reach_x [expr {[$block getDbUnitsPerMicron] / 2}]
+set reach_y 0
+set neighbour_nets 0
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y0 [expr {[$box yMin] - $reach_y}]
+  set y1 [expr {[$box yMax] + $reach_y}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $cells_in_bin $bx,$by]} continue
+      foreach other [dict get $cells_in_bin $bx,$by] {
+        set near [$other getBBox]
+        if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+          if {[dict exists $changed_nets [$net getName]]} continue
+          dict set changed_nets [$net getName] $net
+          incr neighbour_nets
+        }
+      }
+    }
+  }
+}
+report_line $report "cells added, resized or moved: [llength $changed_cells]"
+report_line $report "nets beside them: $neighbour_nets"
+
+set rerouted 0
+dict for {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -120,18 +171,31 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/eco_congestion.rpt -verbose
 
-# Route the changed nets. V9 gets the router-only default via, as in the
-# routing stage.
-set tech [[ord::get_db] getTech]
-if {[$tech findVia V9_ROUTER_ONLY] eq "NULL"} {
-  set via [odb::dbTechVia_create $tech V9_ROUTER_ONLY]
-  foreach layer {M7 V9 Pad} {
-    odb::dbBox_create $via [$tech findLayer $layer] -16 -16 16 16
+# Route the changed nets. Should a pin still lose its access point
+# (DRT-1231), destroy the wires of every net on that pin's cell and route
+# again, at most twice.
+proc route_changed_nets {} {
+  global run_dir report
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    progress "detailed_route, attempt $attempt"
+    set command [list detailed_route -output_drc $run_dir/reports/eco_drc.rpt -verbose 1]
+    if {![catch {tee -variable output $command} message]} return
+    if {$attempt > 2 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $output -> name]} {
+      error $message
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: DRT-1231 on $name, which is not in the database" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+    }
+    report_line $report "DRT-1231 at $name in attempt $attempt: its nets routed again"
+    global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/eco_congestion.rpt -verbose
   }
-  $via setDefault
 }
-progress "detailed_route"
-detailed_route -output_drc $run_dir/reports/eco_drc.rpt -verbose 1
+route_changed_nets
 report_line $report "router violations: [drt::detailed_route_num_drvs]"
 
 # Fill and connect the supplies of the new cells

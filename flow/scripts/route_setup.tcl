@@ -73,6 +73,12 @@ set hold_margin 10.0
 # Routing
 set route_adjustment 0.10
 
+# Hold margin at global route. In run route-4 the routed wires took hold at
+# FF 19 ps below the global-route figure, at SRAM address inputs worst, so
+# the repair before routing keeps 20 ps and the ECO on the routed database
+# has little left to do.
+set route_hold_margin 20.0
+
 # Count the hold buffers by the class of the endpoints that they delay:
 # SRAM inputs, scan inputs, output ports, register data inputs, clock-gate
 # enables, or logic on the way to any of them
