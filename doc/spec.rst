@@ -241,4 +241,50 @@ The outline is 1.2:1 (width to height) at 52% starting utilization, counting the
 
 The pyramid stands east as four columns of four macros around two channels. Columns west of a channel are mirrored so that every macro's pins face its channel. Channel A holds the level-0 select logic, and channel B levels 1 to 3, the disparity macro's logic and the centre and bank-enable logic. The feature memories stand west, the right banks against the west edge and the left and context banks facing them across the input stage. The MAC array fills the middle column, with weight bank 0 at its north end and weight bank 1 and the hidden memory side by side at its south end, pins facing across a gap that holds the weight staging and hidden operand registers. Pins use M4 to M6 on the east and west edges and M5 on the north and south edges. Macros have a 2 um halo and sit on the core's edge where they meet it.
 
-The technology script copies the kit's technology LEF without M8, M9, V7, V8 and their vias. Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps at the feed points: VDD at x = 20 + 40i, y = 20 + 40j and VSS at x = 40 + 40i on the same rows, in um from the die origin. The static drop limit is 2.5% of the 0.7 V typical supply, 17.5 mV, on each rail at the sustained workload.
+Technology
+----------
+
+The block uses seven metals. The technology script copies the kit's technology LEF without M8, M9, V7, V8, V9 and Pad, and without every via and via rule that touches them. V9 and Pad lie above M9, so they connect to nothing once M9 is removed, and the router's rule check stops on a cut layer that has no via (DRT-0233). Nothing else of the kit's technology changes. Signals route on M2 to M7.
+
+Power grid
+----------
+
+The block is fed from the SoC's grid at points on M7, on a 40 um pitch in both directions: VDD at x = 10 + 40i, VSS at x = 30 + 40i, both at y = 8 + 40j, in um from the die origin. That gives seven VDD and six VSS columns in six rows. The offset puts a VDD column 10 um from each side of the die and the outer rows 8 um from the top and bottom edges. Because the rails alternate every 20 um, VSS can't have the same, and its outer columns stand 30 um from the die's sides.
+
+The static drop limit is 2.5% of the 0.7 V typical supply, 17.5 mV, on each rail at the sustained workload. The grid is designed for the power after the SRAM clocks are gated with their enables, taken as 99 mW: the logic's 28 mW and the SRAM power that sign-off adds to each macro stay, and a quarter of the SRAMs' Liberty power remains, so the SRAMs draw 72 mW. The grid must keep 3 mV of the limit in reserve there.
+
+====== ============= ============================================================== ==============
+Layer  Strap width   Pitch and position                                             Tracks taken
+====== ============= ============================================================== ==============
+M1, M2 0.018 um      cell rails, 0.54 um
+M5     0.12 um       VDD and VSS 2.4 um apart, each every 4.8 um
+M6     0.544 um      a VDD-VSS pair every 4 um, centres 0.77 um apart, one pair     35%
+                     centred on each feed row
+M7     0.544 um      seven straps 1.28 um apart at each feed column, the feed on    25%
+                     the first, VDD bundles extending west and VSS bundles east
+====== ============= ============================================================== ==============
+
+M6 and M7 take only the widths of the kit's width table, at most 0.544 um, so the grid is made stronger with more straps, not wider ones. A strap with its spacing takes 11 tracks. The M7 bundles leave x = 90 to 110 um to the weight rows, which cross there on M7. At global route of run route-4 the signals used at most 54% of M6 in any 10 um tile and 3% of M7 on average.
+
+In run route-4 the drop built up in M6 and M7. Each feed point landed on one 0.544 um strap of a four-strap column, so cells next to a feed point already saw 12 mV on average, and the strips outside the outer feed columns and rows (VDD east of x = 220 um, VSS west of x = 40 um, both rails above y = 180 um) were fed from one side only. Both rails had their worst point in such a strip. The table gives each layer's share of the worst drop. It comes from OpenROAD's analysis of the route-4 database, which gave sign-off's 7.20% and 4.33% exactly, repeated with one layer after another made ideal from M7 down. The budget column is the new grid's, for the worse rail (VSS) at 99 mW.
+
+===================================== ============= ============= ===============
+Layer                                 Route-4 VDD   Route-4 VSS   Budget, 99 mW
+===================================== ============= ============= ===============
+Feed strap and M7                     21.4 mV       14.3 mV       7 mV
+V6                                    0.5 mV        0.3 mV        0.5 mV
+M6                                    24.6 mV       12.1 mV       4.5 mV
+V5, M5, V4 and the SRAM pins (M4)     0.7 mV        0.5 mV        1 mV
+Cell rails and their via stacks       3.2 mV        3.1 mV        1.5 mV
+Total                                 50.4 mV       30.3 mV       14.5 mV
+===================================== ============= ============= ===============
+
+The grid script prints its own estimate of each rail's worst drop, layer by layer, at 151 mW and at 99 mW. The figures below also give OpenROAD's analysis of the placed database that ``make place`` builds with this grid, before any routing, fed at the same points with the kit's resistances. The SRAMs' power is sign-off's from run route-4 and the logic's 28 mW is spread by cell area. The same method gave 7.26% and 4.38% on the route-4 database. These figures rest on the SRAMs' typical-only Liberty and on the assumed gating, so they are estimates. At 151 mW VSS is just over the limit, so the block meets it only with the gating.
+
+======= ============= ============= ============= =============
+Rail    151 mW        151 mW        99 mW         99 mW
+        analysis      grid script   analysis      grid script
+======= ============= ============= ============= =============
+VDD     12.7 mV       14.4 mV       7.4 mV        9.4 mV
+VSS     18.1 mV       19.2 mV       10.3 mV       12.5 mV
+======= ============= ============= ============= =============

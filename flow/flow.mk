@@ -53,7 +53,7 @@ $(PLATFORM_STAMP): $(FLOW_STAMPS)/tech.md5
 	cp -rs $(FLOW_KIT)/. $(PLATFORM_COPY)/
 	rm $(PLATFORM_COPY)/setRC.tcl $(PLATFORM_COPY)/openRoad/make_tracks.tcl
 	grep -v -E -- '-via V[78] ' $(FLOW_KIT)/setRC.tcl > $(SET_RC)
-	grep -v -E '^make_tracks M[89] ' $(FLOW_KIT)/openRoad/make_tracks.tcl > $(PLATFORM_COPY)/openRoad/make_tracks.tcl
+	grep -v -E '^make_tracks (M[89]|Pad) ' $(FLOW_KIT)/openRoad/make_tracks.tcl > $(PLATFORM_COPY)/openRoad/make_tracks.tcl
 	$(FLOW_PYTHON) $(PROJECT_ROOT)/flow/tech/seven_metal.py $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(TECH_LEF)
 	cp $< $@
 

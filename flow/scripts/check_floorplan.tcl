@@ -205,7 +205,7 @@ foreach {patterns side layers} $target_pins {
 # Routing layers: nothing above M7 in the technology or the layout
 set dropped {}
 foreach layer [$tech getLayers] {
-  if {[$layer getName] in {M8 M9 V7 V8}} { lappend dropped [$layer getName] }
+  if {[$layer getName] in {M8 M9 V7 V8 V9 Pad}} { lappend dropped [$layer getName] }
 }
 verdict layers/technology [expr {![llength $dropped]}] "dropped layers present: [expr {[llength $dropped] ? $dropped : {none}}]"
 set top_level [[$tech findLayer $target_top_layer] getRoutingLevel]

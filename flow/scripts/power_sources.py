@@ -5,9 +5,11 @@ import argparse
 import re
 import sys
 
-# Bump pitch and the first feed of each rail, in um from the die origin
+# Bump pitch and the first feed of each rail, in um from the die origin. The
+# offset puts a VDD column 10 um from each side of the die and a feed row 8 um
+# from the top and bottom edges.
 PITCH = 40.0
-FIRST = {"VDD": (20.0, 20.0), "VSS": (40.0, 20.0)}
+FIRST = {"VDD": (10.0, 8.0), "VSS": (30.0, 8.0)}
 LAYER = "M7"
 
 
