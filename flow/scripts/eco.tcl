@@ -72,7 +72,7 @@ repair_design
 # nets beside the new cells were routed again
 repair_timing -setup -setup_margin 10.0 -skip_last_gasp
 set count [llength [$block getInsts]]
-repair_hold $hold_margin
+repair_hold $eco_hold_margin
 report_line $report "hold buffers inserted: [expr {[llength [$block getInsts]] - $count}]"
 report_hold_buffers $report
 

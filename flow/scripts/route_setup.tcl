@@ -68,16 +68,18 @@ proc repair_hold {margin} {
 set cts_buffer BUFx12_ASAP7_75t_L
 set sram_clock_lead 40.0
 set setup_margin 0.0
-set hold_margin 10.0
 
 # Routing
 set route_adjustment 0.10
 
-# Hold margin at global route. In run route-4 the routed wires took hold at
-# FF 19 ps below the global-route figure, at SRAM address inputs worst, so
-# the repair before routing keeps 20 ps and the ECO on the routed database
-# has little left to do.
-set route_hold_margin 20.0
+# Hold margins. In run route-4 the routed wires took hold at FF 19 ps below
+# the global-route figure, at SRAM address inputs worst, so the tree and
+# global route repair to 20 ps and the ECO on the routed database to 10 ps.
+# The tree stage repairs on placement estimates, in seconds; the same
+# repair on global-route parasitics took over half an hour for the 3,469
+# endpoints between 10 and 20 ps, so the tree stage takes the full margin.
+set hold_margin 20.0
+set eco_hold_margin 10.0
 
 # Count the hold buffers by the class of the endpoints that they delay:
 # SRAM inputs, scan inputs, output ports, register data inputs, clock-gate
