@@ -220,6 +220,25 @@ Feature input                                   330 ps minus uncertainty to the 
 ``disp_ready`` and ``disp_data``                519 ps minus uncertainty, registers at the east side
 =============================================== ==========================================
 
+Clock tree
+----------
+
+Each clock has one tree of BUFx12 cells from the stock tree builder, routed on M4 and above and estimated with M5's resistance. The SRAMs are taken off the tree before it is built. Each SRAM's clock gate is then hung on the register tree by a buffer chain of its own, from the tree buffer whose arrival puts the macro's clock pin 40 ps ahead of the mean arrival at the registers that drive the macro's inputs. The lead is measured at the macro's pin, with the gate (ICGx4) in the path, and it gives the macro's read data and setup more time at the cost of hold at its inputs.
+
+The tree is built to these targets, which the flow's own report of the clock tree stage measures at the registers (mean of early and late arrival, clock gates and SRAMs left out):
+
+====================================== ============ ==========================================
+Figure                                 Target       Reason
+====================================== ============ ==========================================
+Spread of ``core_clk`` arrivals, SS    110 ps       Paths between clock-gate groups are
+                                                    repaired against it; more costs setup
+Skew between a scan flop and the flop  15 ps at FF  SDFHx1's CLK to QN at FF (28 ps) less its
+before it in its chain                              SI hold time (5 ps) and 8 ps uncertainty
+SRAM clock lead at SS                  40 ps        Read path against input hold
+====================================== ============ ==========================================
+
+The second target is met by the order of the chains, not by the tree. After the tree is built, each chain is ordered again leaf net by leaf net, so that a shift path runs between flops on one leaf net. A leaf net's flops arrive within a few ps of each other. Note that any hold margin in the repair comes on top of the 15 ps, so with a margin of 20 ps nearly every shift path still gets one delay cell.
+
 Floorplan
 ---------
 

@@ -78,6 +78,7 @@ ECO_DB := $(ROUTE_DIR)/eco.odb
 route-eco: $(ECO_DB)
 
 $(ROUTE_STAMPS)/eco.md5: $(ROUTED_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/eco.tcl $(PROJECT_ROOT)/flow/scripts/eco_extract.tcl $(PROJECT_ROOT)/flow/scripts/fill.tcl \
+  $(PROJECT_ROOT)/flow/scripts/eco_skew.tcl $(PROJECT_ROOT)/flow/scripts/cts_sram_taps.tcl \
   $(PROJECT_ROOT)/constraints/func.sdc flow-always
 	$(content_stamp)
 

@@ -3,6 +3,8 @@
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $project_root/flow/scripts/route_setup.tcl
 source $project_root/flow/scripts/fill.tcl
+source $project_root/flow/scripts/cts_sram_taps.tcl
+source $project_root/flow/scripts/eco_skew.tcl
 open_corners $run_dir/routed.odb 1
 set block [ord::get_db_block]
 file mkdir $run_dir/reports
@@ -66,6 +68,13 @@ foreach inst [$block getInsts] {
   dict set old_places [$inst getName] [$inst getLocation]
 }
 remove_fillers
+# A failure here leaves the clocks as built and is reported; the repair
+# below runs either way
+if {[catch {advance_launch_clocks $report} advanced]} {
+  report_line $report "useful skew step failed: $advanced"
+  set advanced 0
+}
+report_line $report "launch registers moved to an earlier clock net: $advanced"
 repair_design
 # Keep 10 ps of setup in hand for the nets routed again: on the routed
 # database of run route-4 a repair to 0 ps came out at -12.7 ps once 11,440

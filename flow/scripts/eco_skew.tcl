@@ -1,0 +1,86 @@
+# Useful skew for launch registers
+
+# Move the clock pin of a register that launches many failing setup paths
+# to an earlier net of the ungated tree, by at least half of what the worst
+# path lacks, where the setup paths into it leave room. Hold paths out of
+# it may lose up to 10 ps below 0, for the hold repair that follows. In run route-5 the lane accumulators'
+# worst paths at global route started at one register (product_first) whose
+# clock arrived 104 ps after the accumulators' own, and sizing and buffering
+# had nothing left to give.
+proc advance_launch_clocks {report {min_paths 4} {reach_um 40.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+
+  # Count the failing setup paths at SS by their launch register
+  set launches [dict create]
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_property $path startpoint]
+    set name [get_full_name [$start instance]]
+    set slack [get_property $path slack]
+    if {![dict exists $launches $name]} {
+      dict set launches $name [dict create worst $slack count 0 inst [sta::sta_to_db_inst [$start instance]]]
+    }
+    if {$slack < [dict get $launches $name worst]} { dict set launches $name worst $slack }
+    dict set launches $name count [expr {[dict get $launches $name count] + 1}]
+  }
+
+  # Candidate nets: the outputs of the ungated core_clk tree with their arrivals
+  set candidates {}
+  foreach output [tree_outputs [$block findNet core_clk]] {
+    lassign [$output getAvgXY] found x y
+    set pin [pin_named "[[$output getInst] getName]/Y"]
+    lappend candidates [list [$output getNet] $x $y [clock_arrival $pin ss] [clock_arrival $pin ff]]
+  }
+
+  set moved 0
+  dict for {name entry} $launches {
+    if {[dict get $entry count] < $min_paths} continue
+    set inst [dict get $entry inst]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    set clock_pin [$inst findITerm CLK]
+    set pin [pin_named "$name/CLK"]
+    set arrival_ss [clock_arrival $pin ss]
+    set arrival_ff [clock_arrival $pin ff]
+
+    # Room: setup into the register at SS, hold out of it at FF
+    set into [find_timing_paths -path_delay max -corner ss -to [pin_named "$name/D"]]
+    set setup_in [expr {[llength $into] ? [get_property [lindex $into 0] slack] : 1e9}]
+    set out [find_timing_paths -path_delay min -corner ff -from $pin]
+    set hold_out [expr {[llength $out] ? [get_property [lindex $out 0] slack] : 1e9}]
+    set want [expr {5.0 - [dict get $entry worst]}]
+    set room [expr {$setup_in - 5.0}]
+    if {$room < $want} {
+      report_line $report [format "useful skew: %s launches %d failing paths (worst %.1f ps), setup into it %.1f ps: left" \
+        $name [dict get $entry count] [dict get $entry worst] $setup_in]
+      continue
+    }
+
+    # Nearest tree net that arrives about the wanted time earlier
+    lassign [$clock_pin getAvgXY] found x y
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate net cx cy ss ff
+      set advance [expr {$arrival_ss - $ss}]
+      set advance_ff [expr {$arrival_ff - $ff}]
+      if {$advance < 0.5 * $want || $advance > $room || $advance_ff > $hold_out + 10.0} continue
+      set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+      if {$distance > $reach_um} continue
+      set cost [expr {0.5 * $distance + abs($want - $advance)}]
+      if {![llength $best] || $cost < [lindex $best 1]} { set best [list $net $cost $advance $advance_ff $distance] }
+    }
+    if {![llength $best]} {
+      report_line $report [format "useful skew: %s launches %d failing paths (worst %.1f ps): no tree net %.1f to %.1f ps earlier within %.0f um" \
+        $name [dict get $entry count] [dict get $entry worst] [expr {0.5 * $want}] $want $reach_um]
+      continue
+    }
+    lassign $best net cost advance advance_ff distance
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr moved
+    report_line $report [format "useful skew: %s launches %d failing paths (worst %.1f ps): clock moved to %s, %.1f ps earlier at SS and %.1f at FF, %.1f um away; setup into it %.1f ps, hold out of it %.1f ps at FF" \
+      $name [dict get $entry count] [dict get $entry worst] [$net getName] $advance $advance_ff $distance $setup_in $hold_out]
+  }
+  return $moved
+}
