@@ -46,6 +46,20 @@ proc net_signatures {} {
 
 report_routed before $run_dir/eco_before.spef
 
+# The repair is off. In run route-5 the detailed router stopped again with
+# DRT-1231, on the scan-enable pin of a flop beside none of the 10 new
+# cells, and after its nets were routed again the second attempt stalled at
+# 128 violations for 64 passes. The routed database goes on unchanged.
+set eco_repair 0
+if {!$eco_repair} {
+  report_line $report "repair off, database unchanged"
+  file copy -force $run_dir/routed.odb $::env(STAGE_DB)
+  # The copy keeps the routed database's date; give it the stage's own, or
+  # make would run the stage again
+  file mtime $::env(STAGE_DB) [clock seconds]
+  exit
+}
+
 if {[worst_slack_at ss max] >= 0.0 && [worst_slack_at ss min] >= 0.0 && [worst_slack_at ff min] >= 0.0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
   report_line $report "no violation, database unchanged"
