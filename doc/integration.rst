@@ -6,20 +6,18 @@ Abeam-DUE is delivered as one flat hard block, ``abeam_due``, for the SoC's seve
 Placement on the SoC grid
 -------------------------
 
-The block takes its supply from the SoC's M7 grid at feed points on a 40 um pitch. Its own M7 straps run the full height of the block (y = 1.071 to 214.929 um), four straps of 0.544 um on a 0.704 um pitch in each column (run route-4). The feed points lie on these straps, in um from the block's origin:
+The block takes its supply from the SoC's M7 grid at feed points on a 40 um pitch in both directions. Its own M7 straps run the full height of the block in bundles of seven straps of 0.544 um, 1.28 um apart, one bundle at each feed column. The VDD bundles extend west of their feed and the VSS bundles east, which leaves x = 90 to 110 um free for the weight rows on M7. Each feed point lies on the outermost strap of its bundle, in um from the block's origin (run route-5):
 
-====== ============================ ===================================== ===============
-Rail   Feed points                  Strap columns                         Points
-====== ============================ ===================================== ===============
-VDD    x = 20 + 40i, y = 20 + 40j   x = 18.304 + 40i to 20.960 + 40i      30, i = 0 to 5,
-                                                                          j = 0 to 4
-VSS    x = 40 + 40i, y = 20 + 40j   x = 38.336 + 40i to 40.992 + 40i      30, i = 0 to 5,
-                                                                          j = 0 to 4
-====== ============================ ===================================== ===============
+====== ============================ ====================================== ===============
+Rail   Feed points                  Strap centres of a bundle              Points
+====== ============================ ====================================== ===============
+VDD    x = 10 + 40i, y = 8 + 40j    x = 2.320 + 40i to 10.000 + 40i        42, i = 0 to 6,
+                                                                           j = 0 to 5
+VSS    x = 30 + 40i, y = 8 + 40j    x = 30.032 + 40i to 37.712 + 40i       36, i = 0 to 5,
+                                                                           j = 0 to 5
+====== ============================ ====================================== ===============
 
-Place the block so that every feed point lands on a feed of the SoC's grid of the same rail. The SoC's feeds are on the same 40 um pitch in both directions, so the block can move by whole multiples of 40 um.
-
-**Offset on the SoC's M7 grid, to be filled in: the block's origin sits at x = ___ um, y = ___ um from the SoC's feed origin.**
+Place the block so that every feed point lands on a feed of the SoC's grid of the same rail. The SoC's feeds are on the same 40 um pitch in both directions, so the block can move by whole multiples of 40 um. The block's origin must sit 10 um west of a VDD feed column and 8 um south of a feed row of the SoC's grid, with the SoC's VSS feeds 20 um east of its VDD feeds. The offset was chosen from the drop map of run route-4: it puts a VDD column 10 um from each side of the block and a feed row 8 um from its top and bottom edges, so that no strip of the block is fed from one side only.
 
 Pins
 ----
@@ -47,7 +45,7 @@ South  y = 0,            M5     ``scan_in[0]`` to ``scan_in[7]`` (x = 0.732 to 1
 Keep-outs
 ---------
 
-The abstract obstructs M1 to M7 and the threshold-voltage implant layers over the whole outline. The SoC may therefore route nothing over the block, and with the seven-metal stack no layer is left above it. Reach each signal pin from outside the edge on the pin's own layer. The supply is connected only at the feed points on M7. The technology keeps the V9 and Pad layers, which have no via, and the block has no shape on either.
+The abstract obstructs M1 to M7 and the threshold-voltage implant layers over the whole outline. The SoC may therefore route nothing over the block, and with the seven-metal stack no layer is left above it. Reach each signal pin from outside the edge on the pin's own layer. The supply is connected only at the feed points on M7. The technology has no layer above M7.
 
 Clocks
 ------
@@ -171,7 +169,7 @@ Each view names in its first line the commit that packed it and the run that mad
 Building the technology and the views
 -------------------------------------
 
-The technology LEF is derived from the kit's by the flow's technology script, which removes M8, M9, V7, V8 and every via that touches them. ``make flow-tech`` writes it into the run-time platform under ``build/flow/platform/asap7/lef/``. ``make signoff`` builds every result from the checkout and signs it off, and ``make handoff HANDOFF_RUN=NAME`` then packs the views, with NAME the run that made the results (for example ``route-4``). The hand-off reads ``build/route/`` and ``build/signoff/abeam_due/`` and rebuilds neither. It fails unless sign-off judged exactly the final database, the GDS and the two SDC files that it packs, unless the technology script gives the technology LEF that sign-off read, and unless the parasitics were extracted from that database. It then checks the views as you will read them: the LEF, both timing models and both netlists must have the same ports, directions and bus widths, and neither the LEF nor the GDS may hold a shape on M8, M9, V7, V8, V9 or Pad. The MANIFEST is written only when that check passes. ``make check-views-bad`` shows the check failing on a bad set of views.
+The technology LEF is derived from the kit's by the flow's technology script, which removes M8, M9, V7, V8, V9 and Pad and every via that touches them. ``make flow-tech`` writes it into the run-time platform under ``build/flow/platform/asap7/lef/``. ``make signoff`` builds every result from the checkout and signs it off, and ``make handoff HANDOFF_RUN=NAME`` then packs the views, with NAME the run that made the results (for example ``route-4``). The hand-off reads ``build/route/`` and ``build/signoff/abeam_due/`` and rebuilds neither. It fails unless sign-off judged exactly the final database, the GDS and the two SDC files that it packs, unless the technology script gives the technology LEF that sign-off read, and unless the parasitics were extracted from that database. It then checks the views as you will read them: the LEF, both timing models and both netlists must have the same ports, directions and bus widths, and neither the LEF nor the GDS may hold a shape on M8, M9, V7, V8, V9 or Pad. The MANIFEST is written only when that check passes. ``make check-views-bad`` shows the check failing on a bad set of views.
 
 What is not signed off
 ----------------------
