@@ -46,11 +46,8 @@ proc net_signatures {} {
 
 report_routed before $run_dir/eco_before.spef
 
-# The repair is off. In run route-5 the detailed router stopped again with
-# DRT-1231, on the scan-enable pin of a flop beside none of the 10 new
-# cells, and after its nets were routed again the second attempt stalled at
-# 128 violations for 64 passes. The routed database goes on unchanged.
-set eco_repair 0
+# The repair is on, and every signal net is routed again after it (below)
+set eco_repair 1
 if {!$eco_repair} {
   report_line $report "repair off, database unchanged"
   file copy -force $run_dir/routed.odb $::env(STAGE_DB)
@@ -124,102 +121,45 @@ foreach net [$block getNets] {
   dict set changed_nets $name $net
 }
 report_line $report "nets changed by the repair: [dict size $changed_nets]"
-
-# Reroute the nets at the pins beside every new, resized or moved cell as
-# well: cells within 0.5 um in its row and in the rows that touch it. In run route-4 the detailed router stopped with DRT-1231 on the
-# scan-enable pin of a flop whose net the repair had not touched: an old
-# wire next to a new cell was ripped up in a later pass, and the pin had
-# no access point left for it.
-set changed_cells {}
+set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne [[$inst getMaster] getName]
       || [dict get $old_places $name] ne [$inst getLocation]} {
-    lappend changed_cells $inst
+    incr changed_cells
   }
 }
-set bin [expr {5 * [$block getDbUnitsPerMicron]}]
-set cells_in_bin [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-      dict lappend cells_in_bin $bx,$by $inst
-    }
-  }
-}
-set reach_x [expr {[$block getDbUnitsPerMicron] / 2}]
-set reach_y 0
-set neighbour_nets 0
-foreach inst $changed_cells {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach_x}]
-  set x1 [expr {[$box xMax] + $reach_x}]
-  set y0 [expr {[$box yMin] - $reach_y}]
-  set y1 [expr {[$box yMax] + $reach_y}]
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $cells_in_bin $bx,$by]} continue
-      foreach other [dict get $cells_in_bin $bx,$by] {
-        set near [$other getBBox]
-        if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-          if {[dict exists $changed_nets [$net getName]]} continue
-          dict set changed_nets [$net getName] $net
-          incr neighbour_nets
-        }
-      }
-    }
-  }
-}
-report_line $report "cells added, resized or moved: [llength $changed_cells]"
-report_line $report "nets beside them: $neighbour_nets"
+report_line $report "cells added, resized or moved: $changed_cells"
 
+# Route every signal net again, from new global routes. Routing only the
+# changed nets and their neighbours stopped twice with DRT-1231: in run
+# route-4 on a flop's scan-enable pin whose net the repair had not touched,
+# and in run route-5 on a flop beside none of the 10 new cells, after which
+# the second attempt stalled at 128 violations for 64 passes. With no wire
+# left, the router computes every pin's access as in the first detailed
+# route, which ended at 0 violations after 10 passes in run route-5.
 set rerouted 0
-dict for {name net} $changed_nets {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
-  incr rerouted
 }
-report_line $report "nets rerouted: $rerouted"
+report_line $report "nets whose wires were destroyed and routed again: $rerouted"
 
-# Route globally again for the guides of the changed nets. Incremental
-# global routing stopped on the saved routes (GRT-0703), and a full pass
-# takes about a minute. The detailed router keeps the wires of every net
-# that still has them.
+progress "global_route"
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/eco_congestion.rpt -verbose
 
-# Route the changed nets. Should a pin still lose its access point
-# (DRT-1231), destroy the wires of every net on that pin's cell and route
-# again, at most twice.
-proc route_changed_nets {} {
-  global run_dir report
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    progress "detailed_route, attempt $attempt"
-    set command [list detailed_route -output_drc $run_dir/reports/eco_drc.rpt -verbose 1]
-    if {![catch {tee -variable output $command} message]} return
-    if {$attempt > 2 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $output -> name]} {
-      error $message
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "eco: DRT-1231 on $name, which is not in the database" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-    }
-    report_line $report "DRT-1231 at $name in attempt $attempt: its nets routed again"
-    global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/eco_congestion.rpt -verbose
-  }
-}
-route_changed_nets
-report_line $report "router violations: [drt::detailed_route_num_drvs]"
+# Same passes as the first detailed route (flow/scripts/route.tcl)
+progress "detailed_route"
+detailed_route -output_drc $run_dir/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 24
+if {![design_is_routed]} { error "eco: some nets are not routed" }
+set violations [drt::detailed_route_num_drvs]
+report_line $report "router violations: $violations"
+# As after the first detailed route, sign-off's rule check judges any that remain
 
 # Fill and connect the supplies of the new cells
 filler_placement $fill_cells
