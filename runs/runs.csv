@@ -12,3 +12,5 @@ ci-2,60d4977,place,-0.3,-0.3,4.5,,,29419,"clean clone, bash .ci/run: 8 passed, 0
 ci-3,9191205,place,,,,,,,"clean clone, bash .ci/run: 8 passed, 0 failed in 28 min"
 route-4,9191205 and fd402f9,sign-off,-2.2,-2.2,-16.9,0,0,30026,"0.96 um macro gap; router 0 violations at pass 9; ECO failed (DRT-1231) and is off; GDS; signoff run: misses slack, electrical, ir, rtl, routing rule check (DRT-0233)"
 ci-4,ae01089,place,,,,,,,"clean clone, bash .ci/run: 8 passed, 0 failed in 26 min; coverage 100% lines and branches"
+ci-5,d5718b6,place,,,,,,,"clean clone, bash .ci/run with an empty HOME on a new machine: 9 passed, 0 failed in 8 min 31 s"
+route-5,1875a42 to d3688f5,routed timing,21.2,,-4.3,0,0,,"gated SRAM clocks, new grid, hold repair by class; router 0 violations at pass 10; ECO failed (DRT-1231, then 128 violations) and was turned off; FF hold from the own report; build folder lost before sign-off was read"
