@@ -173,6 +173,16 @@ $(ROUTE_DIR)/reports/final_timing_%.rpt: $(ROUTE_STAMPS)/timing.md5
 	cd $(ROUTE_DIR) && env $(ROUTE_ENV) CORNER=$* $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit \
 	  $(PROJECT_ROOT)/flow/scripts/finish_timing.tcl 2>&1 | tee $(ROUTE_DIR)/logs/finish_timing_$*.log
 
+# Known-risk paths at SS, from the final database and its SPEF
+ROUTE_RISKS := $(ROUTE_DIR)/reports/risks.rpt
+
+.PHONY: route-risks
+route-risks: $(ROUTE_RISKS)
+
+$(ROUTE_RISKS): $(ROUTE_DIR)/reports/final_timing_ss.rpt $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/risks.tcl
+	cd $(ROUTE_DIR) && env $(ROUTE_ENV) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit \
+	  $(PROJECT_ROOT)/flow/scripts/risks.tcl 2>&1 | tee $(ROUTE_DIR)/logs/risks.log
+
 # Routed layout picture
 ROUTE_IMAGE := $(ROUTE_DIR)/images/routed.png
 
@@ -202,7 +212,7 @@ $(POWER_SOURCES): $(FINAL_DEF) $(PROJECT_ROOT)/flow/scripts/power_sources.py
 	diff -u $(PROJECT_ROOT)/signoff/power_sources.toml $@
 
 # Pipes in these recipes must fail when their first command fails
-ROUTE_TARGETS := $(CTS_DB) $(GRT_DB) $(ROUTED_DB) $(ECO_DB) $(FINAL_DEF) $(FINAL_DB) $(FINAL_GDS) $(ROUTE_TIMING) \
+ROUTE_TARGETS := $(CTS_DB) $(GRT_DB) $(ROUTED_DB) $(ECO_DB) $(FINAL_DEF) $(FINAL_DB) $(FINAL_GDS) $(ROUTE_TIMING) $(ROUTE_RISKS) \
   route-gds-check-fails
 $(ROUTE_TARGETS): SHELL := /bin/bash
 $(ROUTE_TARGETS): .SHELLFLAGS := -o pipefail -c

@@ -89,8 +89,10 @@ report_line $report "launch registers moved to an earlier clock net: $advanced"
 repair_design
 # Keep 10 ps of setup in hand for the nets routed again: on the routed
 # database of run route-4 a repair to 0 ps came out at -12.7 ps once 11,440
-# nets beside the new cells were routed again
-repair_timing -setup -setup_margin 10.0 -skip_last_gasp
+# nets beside the new cells were routed again. Buffer removal is skipped,
+# because its slew estimate crashed (signal 11 in makeBufferedNetGroute) on
+# the routed database of run route-6.
+repair_timing -setup -setup_margin 10.0 -skip_last_gasp -skip_buffer_removal
 set count [llength [$block getInsts]]
 repair_hold $eco_hold_margin
 report_line $report "hold buffers inserted: [expr {[llength [$block getInsts]] - $count}]"
