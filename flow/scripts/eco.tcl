@@ -86,13 +86,20 @@ if {[catch {advance_launch_clocks $report} advanced]} {
   set advanced 0
 }
 report_line $report "launch registers moved to an earlier clock net: $advanced"
+
+# Route globally before the repair. With the SPEF read, the resizer times a
+# new buffer's nets from global routes, and without them its buffering
+# moves crashed (signal 11 in getPinGridPositions) on the routed database
+# of run route-6.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/eco_congestion.rpt -verbose
+
 repair_design
 # Keep 10 ps of setup in hand for the nets routed again: on the routed
 # database of run route-4 a repair to 0 ps came out at -12.7 ps once 11,440
-# nets beside the new cells were routed again. Buffer removal is skipped,
-# because its slew estimate crashed (signal 11 in makeBufferedNetGroute) on
-# the routed database of run route-6.
-repair_timing -setup -setup_margin 10.0 -skip_last_gasp -skip_buffer_removal
+# nets beside the new cells were routed again
+repair_timing -setup -setup_margin 10.0 -skip_last_gasp
 set count [llength [$block getInsts]]
 repair_hold $eco_hold_margin
 report_line $report "hold buffers inserted: [expr {[llength [$block getInsts]] - $count}]"
