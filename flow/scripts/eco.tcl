@@ -95,7 +95,10 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/eco_congestion.rpt -verbose
 
-repair_design
+# Keep 20% of slew in hand, as at global route: in run route-6 the wires
+# routed again after the ECO took 8 scan-enable pins of the MAC array from
+# under the limit to 355 ps at FF
+repair_design -slew_margin 20 -cap_margin 10
 # Keep 10 ps of setup in hand for the nets routed again: on the routed
 # database of run route-4 a repair to 0 ps came out at -12.7 ps once 11,440
 # nets beside the new cells were routed again
