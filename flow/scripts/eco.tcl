@@ -147,18 +147,28 @@ report_line $report "cells added, resized or moved: $changed_cells"
 # changed nets and their neighbours stopped twice with DRT-1231: in run
 # route-4 on a flop's scan-enable pin whose net the repair had not touched,
 # and in run route-5 on a flop beside none of the 10 new cells, after which
-# the second attempt stalled at 128 violations for 64 passes. With no wire
-# left, the router computes every pin's access as in the first detailed
-# route, which ended at 0 violations after 10 passes in run route-5.
+# the second attempt stalled at 128 violations for 64 passes. With no
+# signal wire left, the router computes every pin's access as in the first
+# detailed route, which ended at 0 violations after 10 passes in run
+# route-5. The clock nets keep their wires unless the repair changed them:
+# routed again in run route-6, a leaf net of the lane 0 operand clock went
+# from 29 to 86 ps of slew at SS, and 22 clock pins broke the limit.
 set rerouted 0
+set clock_nets_kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_nets [$net getName]]} {
+    incr clock_nets_kept
+    continue
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
+if {$clock_nets_kept == 0} { error "eco: no clock net found to keep" }
 report_line $report "nets whose wires were destroyed and routed again: $rerouted"
+report_line $report "clock nets that keep their wires: $clock_nets_kept"
 
 progress "global_route"
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
