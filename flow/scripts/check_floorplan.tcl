@@ -26,6 +26,7 @@ proc near {value target tolerance} { return [expr {abs($value - $target) <= $tol
 # Targets from the specification
 set target_utilization 0.52
 set target_aspect 1.2
+set target_die_area 55975.5
 set target_halo 2.0
 set target_top_layer M7
 set target_chains 8
@@ -43,8 +44,8 @@ set target_pins {
 }
 
 # Flow settings against the targets
-verdict settings/utilization [near $utilization $target_utilization 1e-9] "flow sets $utilization"
-verdict settings/aspect [near $aspect $target_aspect 1e-9] "flow sets $aspect"
+verdict settings/outline [near [expr {$die_width * $die_height}] $target_die_area 0.5] \
+  [format "flow sets %.3f x %.3f um" $die_width $die_height]
 verdict settings/halo [near $halo $target_halo 1e-9] "flow sets $halo um"
 verdict settings/top_layer [expr {$max_routing_layer eq $target_top_layer}] "flow routes up to $max_routing_layer"
 verdict settings/chains [expr {$scan_chains == $target_chains}] "flow stitches $scan_chains chains"

@@ -28,21 +28,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core for the utilization at the die's aspect ratio
+# Fit the core in the frozen outline
 set margin $core_margin
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Solve (aspect h - 2 margin)(h - 2 margin) = core area for the die height h
-set a [expr {$aspect}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
   $die_width $die_height $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -1,9 +1,13 @@
 # Flow settings
 
 # Floorplan
-set utilization 0.52
-set aspect 1.2
 set core_margin 1.08
+
+# Outline fixed at RTL freeze, from the floorplan of run route-4: 1.2:1 at
+# 52% of that netlist. The later netlists are smaller, so the outline no
+# longer follows their area.
+set die_width 259.146
+set die_height 216.0
 set halo 2.0
 set input_channel 30.0
 set pyramid_channel 24.0
