@@ -159,13 +159,13 @@ FLOW_IMAGES := $(FLOW_RUN)/images/placed.png $(FLOW_RUN)/images/congestion.png
 .PHONY: flow-images
 flow-images: $(FLOW_IMAGES)
 
-$(FLOW_STAMPS)/images.md5: $(PLACED_DB) $(FLOW_SCRIPTS)/images.tcl $(FLOW_SCRIPTS)/render.py flow-always
+$(FLOW_STAMPS)/images.md5: $(PLACED_DB) $(FLOW_SCRIPTS)/images.tcl $(FLOW_SCRIPTS)/layout_dump.tcl $(FLOW_SCRIPTS)/render.py flow-always
 	$(content_stamp)
 
 $(FLOW_IMAGES) &: $(FLOW_STAMPS)/images.md5
 	$(call flow_stage,images)
-	$(FLOW_PYTHON) $(FLOW_SCRIPTS)/render.py $(FLOW_RUN)/images/layout.txt $(FLOW_RUN)/images/route.guide \
-	  $(FLOW_RUN)/images/placed.png $(FLOW_RUN)/images/congestion.png
+	$(FLOW_PYTHON) $(FLOW_SCRIPTS)/render.py $(FLOW_RUN)/images/layout.txt $(FLOW_RUN)/images/placed.png \
+	  --guides $(FLOW_RUN)/images/route.guide --congestion $(FLOW_RUN)/images/congestion.png
 
 # Floorplan and scan check of the placed database
 .PHONY: flow-check

@@ -189,12 +189,15 @@ ROUTE_IMAGE := $(ROUTE_DIR)/images/routed.png
 .PHONY: route-image
 route-image: $(ROUTE_IMAGE)
 
-$(ROUTE_STAMPS)/image.md5: $(FINAL_GDS) $(PROJECT_ROOT)/flow/scripts/gds_image.py flow-always
+$(ROUTE_STAMPS)/image.md5: $(FINAL_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/route_image.tcl \
+  $(PROJECT_ROOT)/flow/scripts/layout_dump.tcl $(PROJECT_ROOT)/flow/scripts/render.py flow-always
 	$(content_stamp)
 
 $(ROUTE_IMAGE): $(ROUTE_STAMPS)/image.md5
 	@mkdir -p $(dir $@)
-	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/scripts/gds_image.py $(FINAL_GDS) $(PLATFORM_COPY)/KLayout/asap7.lyp $@
+	cd $(ROUTE_DIR) && env $(ROUTE_ENV) $(OPENROAD) -no_init -threads 1 -exit \
+	  $(PROJECT_ROOT)/flow/scripts/route_image.tcl 2>&1 | tee $(ROUTE_DIR)/logs/route_image.log
+	$(FLOW_PYTHON) $(PROJECT_ROOT)/flow/scripts/render.py $(ROUTE_DIR)/images/routed.txt $@
 
 # Everything after placement
 .PHONY: route
@@ -212,7 +215,7 @@ $(POWER_SOURCES): $(FINAL_DEF) $(PROJECT_ROOT)/flow/scripts/power_sources.py
 	diff -u $(PROJECT_ROOT)/signoff/power_sources.toml $@
 
 # Pipes in these recipes must fail when their first command fails
-ROUTE_TARGETS := $(CTS_DB) $(GRT_DB) $(ROUTED_DB) $(ECO_DB) $(FINAL_DEF) $(FINAL_DB) $(FINAL_GDS) $(ROUTE_TIMING) $(ROUTE_RISKS) \
+ROUTE_TARGETS := $(CTS_DB) $(GRT_DB) $(ROUTED_DB) $(ECO_DB) $(FINAL_DEF) $(FINAL_DB) $(FINAL_GDS) $(ROUTE_TIMING) $(ROUTE_RISKS) $(ROUTE_IMAGE) \
   route-gds-check-fails
 $(ROUTE_TARGETS): SHELL := /bin/bash
 $(ROUTE_TARGETS): .SHELLFLAGS := -o pipefail -c

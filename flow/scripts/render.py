@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed layout picture and routing congestion map."""
+"""Layout picture and routing congestion map."""
 
 import argparse
 import klayout.db as kdb
@@ -164,13 +164,14 @@ def congestion_map(dump, guides, target, width):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("dump")
-    parser.add_argument("guides")
     parser.add_argument("layout_png")
-    parser.add_argument("congestion_png")
+    parser.add_argument("--guides")
+    parser.add_argument("--congestion")
     parser.add_argument("--width", type=int, default=1200)
     args = parser.parse_args()
     layout_picture(args.dump, args.layout_png, args.width)
-    congestion_map(args.dump, args.guides, args.congestion_png, args.width)
+    if args.guides:
+        congestion_map(args.dump, args.guides, args.congestion, args.width)
 
 
 if __name__ == "__main__":
