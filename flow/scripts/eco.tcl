@@ -95,10 +95,11 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/eco_congestion.rpt -verbose
 
-# Keep 20% of slew in hand, as at global route: in run route-6 the wires
-# routed again after the ECO took 8 scan-enable pins of the MAC array from
-# under the limit to 355 ps at FF
-repair_design -slew_margin 20 -cap_margin 10
+# Repair slew with no margin. In run route-7 a 20% margin buffered the
+# loads off register outputs that feed the weight SRAMs, and after the
+# wires were routed again those paths were up to 31 ps faster than the hold
+# repair had timed them (hold -18.5 ps at FF).
+repair_design
 # Keep 10 ps of setup in hand for the nets routed again: on the routed
 # database of run route-4 a repair to 0 ps came out at -12.7 ps once 11,440
 # nets beside the new cells were routed again
