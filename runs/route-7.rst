@@ -23,8 +23,8 @@ Kept clock wires cured the clock slew: the pin that read 86 ps at SS after
 run route-6's ECO read 27 ps (29 ps before any ECO). The slew margin did
 harm. The worst hold path at FF, ``u_register_file.weight_data[225]`` to
 ``u_weight_0.u_macro/wd_in[225]``, has the same cells as before, and its
-clocks arrive within 3 ps of run route-6's, but its data now took 50.5 ps
-where it took 96.4 ps before the ECO::
+clocks arrive within 3 ps of run route-6's, but its data now took 52.7 ps
+from clock pin to SRAM pin where it took 102.1 ps before the ECO::
 
    before  65.7  287.5 ^ u_register_file.weight_data[225]$_DFF_P_/QN
            33.3  320.9 v _084578_/Y (INVx2_ASAP7_75t_R)      slack +32.6
