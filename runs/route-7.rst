@@ -37,8 +37,8 @@ they were far lighter than estimated. Three new slew violations, on the
 inputs of hold buffers, came with it. Commit 8e3a38a keeps the clock wires
 and repairs slew with no margin again, which is the ECO of run route-8.
 
-``signoff run -j 8`` on these results was stopped after 18 minutes, once
-the timing checks had reported, to give its cores to run route-8. By then
+``signoff run -j 8`` on these results was stopped once the timing and
+clock checks had reported, to give its cores to run route-8. By then
 clocks passed (its only failing item was the pending row of run route-6's
 clock slew, with nothing left under it), hold missed by 18.5 ps at FF and
 4.7 ps at TT on the one endpoint above, and 3 hold-buffer inputs were at
