@@ -1,12 +1,12 @@
 Abeam-DUE integration notes
 ===========================
 
-Abeam-DUE is delivered as one flat hard block, ``abeam_due``, for the SoC's seven-metal ASAP7 stack. The block is 259.146 um wide and 216.0 um high (run route-4), routes signals on M2 to M7 and uses no layer above M7. This note gives what you need to place it, feed it, connect it and time it. The ports and registers are described in the Abeam-DUE interface document, and the floorplan inside the block in the Abeam-DUE specification, section Floorplan. Figures that rest on the SRAM macros, which have a typical-only Liberty view, are estimates.
+Abeam-DUE is delivered as one flat hard block, ``abeam_due``, for the SoC's seven-metal ASAP7 stack. The block is 259.146 um wide and 216.0 um high, the outline frozen at RTL freeze, routes signals on M2 to M7 and uses no layer above M7. This note gives what you need to place it, feed it, connect it and time it. The ports and registers are described in the Abeam-DUE interface document, and the floorplan inside the block in the Abeam-DUE specification, section Floorplan. Figures that rest on the SRAM macros, which have a typical-only Liberty view, are estimates.
 
 Placement on the SoC grid
 -------------------------
 
-The block takes its supply from the SoC's M7 grid at feed points on a 40 um pitch in both directions. Its own M7 straps run the full height of the block in bundles of seven straps of 0.544 um, 1.28 um apart, one bundle at each feed column. The VDD bundles extend west of their feed and the VSS bundles east, which leaves x = 90 to 110 um free for the weight rows on M7. Each feed point lies on the outermost strap of its bundle, in um from the block's origin (run route-5):
+The block takes its supply from the SoC's M7 grid at feed points on a 40 um pitch in both directions. Its own M7 straps run the full height of the block in bundles of seven straps of 0.544 um, 1.28 um apart, one bundle at each feed column. The VDD bundles extend west of their feed and the VSS bundles east, which leaves x = 90 to 110 um free for the weight rows on M7. Each feed point lies on the outermost strap of its bundle, in um from the block's origin (run route-8):
 
 ====== ============================ ====================================== ===============
 Rail   Feed points                  Strap centres of a bundle              Points
@@ -22,7 +22,7 @@ Place the block so that every feed point lands on a feed of the SoC's grid of th
 Pins
 ----
 
-Every signal pin sits on the block's edge. The order and layers below are those of the LEF abstract and DEF of run route-4, and the exact shapes are in the LEF.
+Every signal pin sits on the block's edge. The order and layers below are those of the final DEF of run route-8, and the exact shapes are in the LEF abstract.
 
 ====== ================= ====== ======================================================================
 Edge   Position          Layer  Pins, in order along the edge
@@ -37,9 +37,9 @@ East   x = 259.146,      M4,    Upwards: ``disp_data`` bits 0, 10 to 19, 1, 20 t
 North  y = 216,          M5     The APB port, interleaved, with ``apb_clk`` last at x = 133.692 and
        x = 125.532 to           ``apb_rst_n`` at x = 127.548. The unread inputs ``apb_pprot[2]`` to
        133.692                  ``apb_pprot[0]`` and ``apb_penable`` sit apart at x = 258.108 to 258.396
-South  y = 0,            M5     ``scan_in[0]`` to ``scan_in[7]`` (x = 0.732 to 1.404), ``core_clk`` (19.932),
-       x = 0.732 to             ``scan_out[7]`` down to ``scan_out[0]`` (129.180 to 129.852), ``scan_en``
-       130.044                  (129.948), ``core_rst_n`` (130.044)
+South  y = 0,            M5     ``scan_in[0]`` to ``scan_in[7]`` (x = 0.732 to 1.404), ``core_clk`` (129.084),
+       x = 0.732 to             ``scan_out[7]`` to ``scan_out[0]`` (129.372 to 129.660), ``core_rst_n``
+       130.044                  (129.852), ``scan_en`` (130.044)
 ====== ================= ====== ======================================================================
 
 Keep-outs
@@ -97,22 +97,22 @@ Every input is taken to be driven by a BUFx4 cell, and every output to drive 4 f
 Test
 ----
 
-In functional mode ``scan_en`` must be held at 0. In scan shift both clocks run at 100 MHz, ``scan_en`` is 1 and both resets are held inactive. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it, and no chain crosses a clock domain. The chains of run route-4 are listed below. A full load takes 1,068 shift cycles, 10.68 us at 100 MHz. The scan flops have an inverting output only, so a chain with an odd number of inversions returns its pattern inverted at ``scan_out``.
+In functional mode ``scan_en`` must be held at 0. In scan shift both clocks run at 100 MHz, ``scan_en`` is 1 and both resets are held inactive. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it, and no chain crosses a clock domain. The chains of run route-8 are listed below. A full load takes 1,068 shift cycles, 10.68 us at 100 MHz. The scan flops have an inverting output only, so a chain with an odd number of inversions returns its pattern inverted at ``scan_out``.
 
 ====== ========== ======= =========================
 Chain  Clock      Flops   Pattern at ``scan_out``
 ====== ========== ======= =========================
 0      core_clk   1,067   inverted
-1      core_clk   1,068   not inverted
+1      core_clk   1,067   inverted
 2      core_clk   1,067   inverted
 3      core_clk   1,068   not inverted
 4      core_clk   1,067   inverted
-5      core_clk   1,068   not inverted
+5      core_clk   1,067   inverted
 6      core_clk   1,068   not inverted
 7      apb_clk    76      not inverted
 ====== ========== ======= =========================
 
-The chain order is written by the flow to ``build/flow/scan_chains.txt``.
+The clock-tree stage orders each chain again by leaf clock net and writes the final order to ``build/route/scan_chains.txt``.
 
 Power
 -----
@@ -169,7 +169,7 @@ Each view names in its first line the commit that packed it and the run that mad
 Building the technology and the views
 -------------------------------------
 
-The technology LEF is derived from the kit's by the flow's technology script, which removes M8, M9, V7, V8, V9 and Pad and every via that touches them. ``make flow-tech`` writes it into the run-time platform under ``build/flow/platform/asap7/lef/``. ``make signoff`` builds every result from the checkout and signs it off, and ``make handoff HANDOFF_RUN=NAME`` then packs the views, with NAME the run that made the results (for example ``route-4``). The hand-off reads ``build/route/`` and ``build/signoff/abeam_due/`` and rebuilds neither. It fails unless sign-off judged exactly the final database, the GDS and the two SDC files that it packs, unless the technology script gives the technology LEF that sign-off read, and unless the parasitics were extracted from that database. It then checks the views as you will read them: the LEF, both timing models and both netlists must have the same ports, directions and bus widths, and neither the LEF nor the GDS may hold a shape on M8, M9, V7, V8, V9 or Pad. The MANIFEST is written only when that check passes. ``make check-views-bad`` shows the check failing on a bad set of views.
+The technology LEF is derived from the kit's by the flow's technology script, which removes M8, M9, V7, V8, V9 and Pad and every via that touches them. ``make flow-tech`` writes it into the run-time platform under ``build/flow/platform/asap7/lef/``. ``make signoff`` builds every result from the checkout and signs it off, and ``make handoff HANDOFF_RUN=NAME`` then packs the views, with NAME the run that made the results (for example ``route-8``). The hand-off reads ``build/route/`` and ``build/signoff/abeam_due/`` and rebuilds neither. It fails unless sign-off judged exactly the final database, the GDS and the two SDC files that it packs, unless the technology script gives the technology LEF that sign-off read, and unless the parasitics were extracted from that database. It then checks the views as you will read them: the LEF, both timing models and both netlists must have the same ports, directions and bus widths, and neither the LEF nor the GDS may hold a shape on M8, M9, V7, V8, V9 or Pad. The MANIFEST is written only when that check passes. ``make check-views-bad`` shows the check failing on a bad set of views.
 
 What is not signed off
 ----------------------
