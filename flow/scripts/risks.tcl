@@ -38,7 +38,19 @@ if {[llength $weight] != 2} { error "risks: [llength $weight] weight macros, not
 worst_path "weight read" -from $weight
 set stage [get_cells {u_mac_array.weight_stage*}]
 if {[llength $stage] == 0} { error "risks: no weight staging register" }
-worst_path "weight staging to lanes" -from $stage
+# The staging registers also end scan chains, so take the worst path into a lane
+set lane_path ""
+foreach path [find_timing_paths -path_delay max -from $stage -group_path_count 1000 -endpoint_path_count 1] {
+  if {[string match {u_mac_array.g_lane*} [get_full_name [get_property $path endpoint]]]} {
+    set lane_path $path
+    break
+  }
+}
+if {$lane_path eq ""} { error "risks: no path from the weight staging register into a lane" }
+set lane_start [get_full_name [get_property $lane_path startpoint]]
+set lane_end [get_full_name [get_property $lane_path endpoint]]
+puts $output "weight staging to lanes: slack [format %.1f [get_property $lane_path slack]] ps, $lane_start to $lane_end"
+puts "risks: weight staging to lanes slack [format %.1f [get_property $lane_path slack]] ps"
 set fanout 0
 foreach cell $stage {
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -60,5 +72,5 @@ close $output
 report_checks -path_delay max -from $pyramid -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $report
 report_checks -path_delay max -from [get_ports {feat_data* feat_valid}] -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay max -to [get_ports feat_ready] -format full_clock_expanded -digits 1 >> $report
-report_checks -path_delay max -from $stage -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay max -from [get_pins $lane_start] -to [get_pins $lane_end] -format full_clock_expanded -digits 1 >> $report
 progress "wrote $report"
