@@ -185,7 +185,7 @@ Weights              fakeram7_64x256  2     One row a beat, from one bank at 24 
 
 The kit's fakeram simulation models OR a write into the stored word, and fakeram7_64x256 has no model, so the project simulates each macro with its own model (``tb/sram``): a write overwrites the word, a read returns the word in the next cycle, and a read in the cycle of a write returns the old word.
 
-Each wrapper clocks its macro through a ``clock_gate`` instance named ``u_clock_gate``, whose enable is the macro's ``ce`` and whose test enable is ``scan_en``. The macro sees a clock edge only at the end of a cycle in which it is read or written, and every write also raises ``ce``. The macro keeps its own ``ce_in`` on the same signal, and it latches its inputs only on an edge at which ``ce_in`` is 1, so the read data reaches the logic in the same cycle as with an ungated clock and holds its value between accesses as before. The gates are there because the macros' Liberty charges 1.345 pJ on every clock edge whether or not the macro is enabled, about 2.85 mW a macro at 1.06 GHz. In run route-4, whose SRAM clocks ran in every cycle, the SRAMs drew 123 mW of the block's 151 mW. With the gates they drew @SRAMPOWER@ mW of @POWER@ mW in run route-8. Both figures are estimates, since they rest on the typical-only SRAM models.
+Each wrapper clocks its macro through a ``clock_gate`` instance named ``u_clock_gate``, whose enable is the macro's ``ce`` and whose test enable is ``scan_en``. The macro sees a clock edge only at the end of a cycle in which it is read or written, and every write also raises ``ce``. The macro keeps its own ``ce_in`` on the same signal, and it latches its inputs only on an edge at which ``ce_in`` is 1, so the read data reaches the logic in the same cycle as with an ungated clock and holds its value between accesses as before. The gates are there because the macros' Liberty charges 1.345 pJ on every clock edge whether or not the macro is enabled, about 2.85 mW a macro at 1.06 GHz. In run route-4, whose SRAM clocks ran in every cycle, the SRAMs drew 123 mW of the block's 151 mW. With the gates they drew 60.8 mW of 87.9 mW in run route-8. Both figures are estimates, since they rest on the typical-only SRAM models.
 
 Clocks, resets and modes
 ------------------------
@@ -308,30 +308,31 @@ VDD     12.7 mV       14.4 mV       7.4 mV        9.4 mV
 VSS     18.1 mV       19.2 mV       10.3 mV       12.5 mV
 ======= ============= ============= ============= =============
 
-At sign-off of run route-8 the sustained workload drew @POWER@ mW, and the drop was @VDDDROP@ on VDD and @VSSDROP@ on VSS, against 17.5 mV. Scaled to that power, the grid script's estimate at 99 mW gives @VDDEST@ mV on VDD and @VSSEST@ mV on VSS, within @ESTERR@ of sign-off's figures. Both figures are estimates.
+At sign-off of run route-8 the sustained workload drew 87.9 mW, and the drop was 9.67 mV (1.38%) on VDD and 9.30 mV (1.33%) on VSS, against 17.5 mV. Scaled to that power, the grid script's estimate at 99 mW gives 8.3 mV on VDD and 11.1 mV on VSS, 14% below and 19% above sign-off's figures. Both sets of figures are estimates.
 
 Known risks
 -----------
 
-The requirements name five risks. Each is closed by the structure below, and its figure comes from the final database of run route-8 at SS in ``func``, with parasitics extracted from that database (``make route-risks``, or the sign-off run where stated). SRAM paths rest on the macros' typical-only Liberty with a 10% derate, so their figures are estimates.
+The requirements name five risks. The table gives the structure that closes each one and its figure from the final database of run route-8, at SS in ``func`` with parasitics extracted from that database (``make route-risks``). SRAM paths rest on the macros' typical-only Liberty with a 10% derate, so their figures are estimates.
 
-===================================== ================================================ ===========================
+===================================== ================================================ =================================
 Risk                                  Structure                                        Figure, run route-8
-===================================== ================================================ ===========================
-Lookup read in one cycle              The pyramid banks stand in four columns around   @LOOKUP@
-                                      two channels that hold the select and clamp
-                                      logic. Each bank's read data go straight to the
-                                      window register, with no register between.
-Weight word fanout                    The 256-bit row is registered once next to the   @WEIGHT@
-                                      weight banks (``weight_stage``). Each lane reads
-                                      its own byte of that register, so no bit drives
-                                      more than two loads.
-Buses against the straps on M6, M7    The straps take 35% of M6 and 25% of M7 (Power  @TRACKS@
-                                      grid). The M7 bundles leave x = 90 to 110 um to
-                                      the weight rows.
-Feature port time inside the block    ``feat_valid`` and ``feat_data`` reach the input @FEATURE@
-                                      register through the port buffer and at most
-                                      four gates.
-Lookup latency                        Request, bank read, window register: 3 cycles,   3 cycles, checked by the
-                                      against the six that the sequencer hides.        bench in every run
-===================================== ================================================ ===========================
+===================================== ================================================ =================================
+Lookup read in one cycle              The pyramid banks stand in four columns around   Slack +164.9 ps, bank 0 to the
+                                      two channels that hold the select and clamp      window register: 239.8 ps derated
+                                      logic, and each bank's read data go straight to  access, then 413.2 ps of select
+                                      the window register                              and clamp
+Weight word fanout                    The 256-bit row is registered once beside the    Slack +345.1 ps SRAM to staging
+                                      weight banks (``weight_stage``), and each lane   register and +518.0 ps staging
+                                      reads only its own byte of that register         register to lane; largest fanout
+                                                                                       of a staging bit 2
+Buses against the straps on M6, M7    The straps take 35% of M6 and 25% of M7 (Power   Signals used 13.95% of the M6 and
+                                      grid), and the M7 bundles leave x = 90 to 110 um 3.77% of the M7 tracks left at
+                                      to the weight rows                               global route, with no overflow
+Feature port time inside the block    ``feat_valid`` reaches the ready register        178.8 ps from the pin to the
+                                      through the port buffer and four gates, and      register, slack +28.7 ps;
+                                      ``feat_ready`` leaves its register through the   ``feat_ready`` slack +67.4 ps
+                                      port buffer
+Lookup latency                        Request register, bank read, window register     3 cycles, against the six that
+                                                                                       the sequencer can hide
+===================================== ================================================ =================================
