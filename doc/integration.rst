@@ -50,21 +50,21 @@ The abstract obstructs M1 to M7 and the threshold-voltage implant layers over th
 Clocks
 ------
 
-``core_clk`` runs at 1.06 GHz (0.943 ns) and ``apb_clk`` at 100 MHz. The two are asynchronous, and the block makes its own crossings. The port registers see the clocks as follows in the sign-off run of run route-4, which counts the BUFx4 driver that the constraints put on every input:
+``core_clk`` runs at 1.06 GHz (0.943 ns) and ``apb_clk`` at 100 MHz. The two are asynchronous, and the block makes its own crossings. The port registers see the clocks as follows in the sign-off run of run route-8, which counts the BUFx4 driver that the constraints put on every input:
 
 ============ ======= ================================= ===================== ==============
 Clock        Corner  Mean arrival at port registers    Skew at port          Skew limit
                                                        registers
 ============ ======= ================================= ===================== ==============
-core_clk     SS      398.6 ps                          26.0 ps               47.2 ps
-core_clk     TT      300.1 ps                          20.8 ps               47.2 ps
-core_clk     FF      245.1 ps                          18.4 ps               47.2 ps
-apb_clk      SS      74.2 ps                           1.2 ps                500 ps
-apb_clk      TT      54.4 ps                           1.2 ps                500 ps
-apb_clk      FF      42.9 ps                           1.2 ps                500 ps
+core_clk     SS      385.9 ps                          59.1 ps               47.2 ps
+core_clk     TT      286.3 ps                          53.3 ps               47.2 ps
+core_clk     FF      230.2 ps                          50.3 ps               47.2 ps
+apb_clk      SS      73.1 ps                           0.9 ps                500 ps
+apb_clk      TT      53.5 ps                           0.9 ps                500 ps
+apb_clk      FF      42.1 ps                           0.9 ps                500 ps
 ============ ======= ================================= ===================== ==============
 
-Across all registers the skew is 116.8 ps, and the worst clock slew is 35.1 ps at TT against a limit of 60 ps (run route-4). The timing models carry the insertion without the port driver, as the earliest and latest clock-tree path over rise and fall. From run route-4 they give ``core_clk`` 289.5 to 452.7 ps at SS and 174.6 to 274.7 ps at FF, and ``apb_clk`` 52.3 to 64.0 ps at SS and 31.9 to 35.9 ps at FF. Balance the SoC's tree to these figures.
+The skew of ``core_clk`` at the port registers is over its limit because of one register, ``u_mac_array.weight_stage[50]``, which ends scan chain 0 and so drives ``scan_out[0]``. Its clock comes through a clock gate and arrives 59 ps after the mean at SS. ``scan_out`` carries no functional data, but the figure stands open in sign-off. Across all registers the skew is 117.5 ps, and the worst clock slew is 84.7 ps at TT against a limit of 60 ps, on one leaf net inside the MAC array (run route-8). The timing models carry the insertion without the port driver, as the earliest and latest clock-tree path over rise and fall. From run route-8 they give ``core_clk`` 287.8 to 438.4 ps at SS and 170.7 to 283.9 ps at FF, and ``apb_clk`` 52.1 to 63.4 ps at SS and 31.5 to 35.0 ps at FF. Balance the SoC's tree to these figures.
 
 Resets
 ------
@@ -117,28 +117,29 @@ The clock-tree stage orders each chain again by leaf clock net and writes the fi
 Power
 -----
 
-The block has one supply, VDD and VSS, at 0.7 V typical. Its own static drop limit is 2.5% of the supply (17.5 mV) on each rail at the sustained workload, and the drop of the SoC's grid down to the feed points comes on top of it. Sign-off took the power of the sustained workload (``test=workload``, mode ``func``, TT) and fed each rail ideally at its 30 feed points. Both tables are estimates from run route-4.
+The block has one supply, VDD and VSS, at 0.7 V typical. Its own static drop limit is 2.5% of the supply (17.5 mV) on each rail at the sustained workload, and the drop of the SoC's grid down to the feed points comes on top of it. Sign-off took the power of the sustained workload (``test=workload``, mode ``func``, TT) and fed each rail ideally at its feed points, 42 for VDD and 36 for VSS. Both tables are estimates from run route-8.
 
 ============ =========
 Group        Power
 ============ =========
-SRAMs        123.4 mW
-Clock tree   9.1 mW
+SRAMs        60.8 mW
+Clock tree   8.9 mW
 Registers    8.8 mW
-Logic        9.7 mW
-Total        151.1 mW
+Logic        9.5 mW
+Total        87.9 mW
 ============ =========
 
-Of the total, 3.1 mW is leakage at TT, and the average supply current is about 216 mA (run route-4, estimates).
+Of the total, 3.1 mW is leakage at TT, and the average supply current is about 126 mA (run route-8, estimates).
 
-====== ======= ======== ==================================== =========
-Rail   Drop    Drop     Peak                                 Limit
-====== ======= ======== ==================================== =========
-VDD    7.20%   50.4 mV  ``u_pyramid_12`` (249.706, 194.064)  2.5%
-VSS    4.33%   30.3 mV  ``u_right_b`` (9.44, 172.8)          2.5%
-====== ======= ======== ==================================== =========
+====== ======= ======== =============================================== =========
+Rail   Drop    Drop     Peak                                            Limit
+====== ======= ======== =============================================== =========
+VDD    1.38%   9.67 mV  ``clkbuf_5_30__f_core_clk_regs`` (181.3, 101.3) 2.5%
+VSS    1.33%   9.30 mV  ``u_pyramid_3.u_macro_clock_tap_1`` (140.6,     2.5%
+                        107.5)
+====== ======= ======== =============================================== =========
 
-The block thus takes 2.9 times its share of the budget on VDD and 1.7 times on VSS, so a SoC grid budgeted for 2.5% inside the block is short by the difference.
+The block thus uses 55% of its own 2.5% limit on VDD and 53% on VSS.
 
 Views
 -----
@@ -174,12 +175,12 @@ The technology LEF is derived from the kit's by the flow's technology script, wh
 What is not signed off
 ----------------------
 
-The block is not signed off. The sign-off run of run route-4 ended SIGNOFF OPEN, and these items stand open:
+The block is not signed off. The sign-off run of run route-8 ended with 26 checks passed, clocks and electrical open on their pending rows, and record failed only because the recorded figures of run route-4 were out of date (renewed in the same results by a run with ``--record``). These items stand open:
 
-* Timing: setup misses by 2.2 ps at SS on one endpoint, and hold misses by 13.9 ps at SS (5 endpoints) and by 16.9 ps at FF (150 endpoints), in both modes. 55 pins exceed the 320 ps slew limit at SS. The timing models describe only the paths at the ports, so these misses inside the block do not show in them.
-* IR drop: 7.20% on VDD and 4.33% on VSS, against 2.5%.
-* 24 output ports meet logic with no buffer between.
-* The RTL comparison of the final netlist: 6 outputs and 377 registers differ from the RTL, not analysed yet.
-* The sign-off rule check of the routing stops on the V9 layer, which has no via in the seven-metal technology. The router itself reports no violation.
-* Run route-4 ran to the routed database on one commit and on to GDS and sign-off on a later one.
+* Clock slew: 84.7 ps at TT against 60 ps on 22 clock pins, all on one leaf net of the MAC array's operand clock, whose wire is too long for its load.
+* Port skew of ``core_clk``: 59.1 ps at SS against 47.2 ps, on the register that ends scan chain 0 and drives ``scan_out[0]``.
+* Slew: one pin at 328.6 ps against 320 ps at SS, on a net from a staging register of the MAC array.
+* Run route-8 was started on one commit, and the ECO script of a later commit was checked out before the ECO stage. The stages before the ECO do not read that file.
 * Every SRAM figure, in timing, power and drop, rests on the macros' typical-only Liberty.
+
+Setup and hold pass at every corner in both modes (setup +11.6 ps at SS, hold +6.1 ps at FF), and the static drop, the rule check, LVS and the comparison with the RTL pass.
