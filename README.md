@@ -1,60 +1,72 @@
 # Abeam-DUE
 
-Abeam-DUE is the stereo depth-refinement engine of an XR headset SoC. For a tile of two rows by up to 128 pixels it builds a four-level correlation pyramid from left and right INT8 features, then refines each pixel's disparity over eight iterations of a GRU-style update cell on a 32-lane INT8 MAC array. It is one flat block, `abeam_due`, with 23 SRAM macros, implemented on ASAP7 with a seven-metal stack (M8, M9, V7 and V8 removed by script at build time) at 1.06 GHz.
+Abeam-DUE is the stereo depth-refinement engine of an XR headset SoC. For a tile of two rows by up to 128 pixels it builds a four-level correlation pyramid from left and right INT8 features, then refines each pixel's disparity over eight iterations of a GRU-style update cell on a 32-lane INT8 MAC array. It is one flat block, `abeam_due`, with 23 SRAM macros, implemented on ASAP7 with a seven-metal stack (M8, M9, V7, V8, V9 and Pad removed by script at build time) at 1.06 GHz.
 
-![Routed layout, run route-4](runs/route-4-layout.png)
+![Routed layout of run route-8: SRAM macros grey, logic blue, flip-flops orange, buffers green, M7 supply straps red (VDD) and blue (VSS)](runs/route-8-layout.png)
 
-The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
+The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review of the plan in `doc/design_review.rst`.
 
 ## Targets and results
 
-RTL figures come from commit fe00884. Layout figures come from run route-4 (`runs/route-4.rst`): `make signoff` on a clean checkout of commit 9191205 to the routed database, then on commit fd402f9 (timing ECO off) to GDS and `signoff run`. SRAM timing, power and IR drop rest on the macros' typical-only Liberty, derated by 10%, so every figure that touches an SRAM is an estimate.
+Every figure comes from run route-8 (`runs/route-8.rst`): `make signoff` on a clean checkout of commit 8480aa7 with an empty build folder and the ECO script of commit 8e3a38a, then `signoff run --record` on its results (see Status). SRAM timing, power and IR drop rest on the macros' typical-only Liberty, derated by 10%, so every figure that touches an SRAM is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 70 frames/s or more (252,380 cycles a row pair) | 243,272 cycles a row pair, 72.6 frames/s | `signoff run`, run route-4 (bench run `test=workload`) |
-| Function | every output word equals the reference model's | 16 of 16 bench items pass; gate-level simulation of the final netlist passes | run route-4 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | pass, 2 survivors (see Status) | run route-4 |
-| Cells | about 50,000, ceiling 100,000 | 59,500 synthesized, 67,412 placed | run route-4 |
-| Outline | 1.2:1 at 52% starting utilization | 259.1 by 216.0 um, 1.1998:1, 51.98% | `make check-outline`, run route-4 |
-| SLVT share | 28% of instances or less | 10.53% (7,098 of 67,412) | `make check-slvt-share`, run route-4 |
-| Control outputs after reset (four-state) | never unknown | 0 unknown samples in 1,021 cycles | `make check-four-state`, run route-4 |
-| Global route overflow | none | 0 | run route-4 |
-| Router violations | none | 0, after pass 9 | run route-4 |
-| Setup, routed, SS | not negative | -2.2 ps on 1 endpoint (sign-off); +5.6 ps in the flow's own report | run route-4 |
-| Hold, routed | not negative | -13.9 ps at SS (5 endpoints), -16.9 ps at FF (150 endpoints) | run route-4 |
-| Slew | 320 ps at most | 55 pins over at SS, worst 358 ps | run route-4 |
-| Static IR drop | 2.5% per rail | VDD 7.20% (50.4 mV), VSS 4.33% | run route-4, estimate |
-| Power, sustained workload | reported | 151 mW, 123 mW of it in the SRAMs | run route-4, estimate |
-| DRC | clean | 0 violations on the 115 windows that the command samples | run route-4 |
-| LVS (metal and vias traced to the cells' pins; the kit has no deck) | clean | pass | run route-4 |
-| No M8, M9, V7 or V8 in the GDS | no shape | 0 shapes | `make check-gds-layers`, run route-4 |
-| Scan shift through every chain of the final netlist | every bit at each `scan_out` | 8 of 8 chains, 7,549 flops | `make check-scan-shift`, run route-4 |
-| Coverage | 90% of lines and branches | 100% and 100% | run route-4; CI run on ae01089 |
-
+| Throughput | 70 frames/s or more (252,380 cycles a row pair) | 243,272 cycles a row pair, 72.6 frames/s | `signoff run` (bench run `test=workload`) |
+| Function | every output word equals the reference model's | 16 of 16 bench items pass; gate-level simulation of the synthesized and final netlists passes, 24 of 24 | `signoff run` |
+| RTL against the final netlist | equal | 68 of 68 outputs and 7,687 of 7,697 registers proved, the other 10 equal in 64 random runs of 20,000 cycles | `signoff run` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic (2 survivors, see Status) | `signoff run` |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff run` |
+| Cells | about 50,000, ceiling 100,000 | 58,822 synthesized, 65,041 placed | `signoff run` |
+| Outline | 1.2:1 at 52% starting utilization, fixed at RTL freeze | 259.146 by 216.0 um (55,975.5 um2), 1.1998:1, 51.90% | `signoff run` (goal), `make check-outline` |
+| SLVT share | 28% of instances or less | 13.62% (8,856 of 65,041) | `make check-slvt-share` |
+| Control outputs after reset (four-state) | never unknown | 0 unknown samples in 1,021 cycles | `make check-four-state` |
+| Global route overflow | none | 0 | flow |
+| Router violations | none | 0 after the ECO's route (pass 12); sign-off's rule check 0 | flow, `signoff run` |
+| Setup, routed, SS | not negative | +11.6 ps | `signoff run` |
+| Hold, routed | not negative at SS and FF | +16.9 ps at SS, +6.1 ps at FF | `signoff run` |
+| Slew | 320 ps at most | 1 pin at 328.6 ps at SS (open) | `signoff run` |
+| Clock slew | 60 ps at most | 84.7 ps at TT on 22 pins of one leaf net (open) | `signoff run` |
+| Skew at port registers, core_clk | 47.2 ps at most | 59.1 ps at SS, on the register that ends scan chain 0 (open) | `signoff run` |
+| Static IR drop | 2.5% per rail | VDD 1.38% (9.67 mV), VSS 1.33% (9.30 mV) | `signoff run`, estimate |
+| Power, sustained workload | reported | 87.9 mW, 60.8 mW of it in the SRAMs | `signoff run`, estimate |
+| DRC | clean | 0 violations on the 115 windows that the command samples | `signoff run` |
+| LVS (metal and vias traced to the cells' pins; the kit has no deck) | clean | pass | `signoff run` |
+| No M8, M9, V7 or V8 in the GDS | no shape | 0 shapes | `make check-gds-layers` |
+| Scan shift through every chain of the final netlist | every bit at each `scan_out` | 8 of 8 chains, 7,547 flops | `make check-scan-shift` |
+| Hand-off views | same ports, nothing above M7 | pass | `make check-views` in `make handoff` |
 
 ## Status
 
-The design is not signed off. RTL freeze: the RTL is frozen at commit fe00884, and from there on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+The design is not signed off. Run route-8 ended with 26 of sign-off's checks passing and three items open, each listed in `signoff/pending` with its figure and cause:
 
-Run route-4 took a clean checkout through the clock tree, global route with no overflow, detailed route to 0 violations, fill, the final database, the GDS, routed timing, `signoff run` in both modes at every check, and the own checks. The timing ECO on the routed database stopped in the detailed router with DRT-1231 and is turned off (`flow/scripts/eco.tcl`), so the routed database goes to GDS unrepaired. The first `signoff run` ended SIGNOFF FAIL only on pending rows that had nothing left under them. Those rows are removed, and the misses that remain are in `signoff/pending` with their figures. A second `signoff run` with `--record`, on commit 3ecdcc0 and the same results, ended SIGNOFF OPEN: 23 checks pass, and rtl, routing, ir, slack and electrical are open on their pending rows (`runs/route-4-signoff.txt`). It wrote `runs/signoff.csv`, which later runs compare against.
+* Clock slew: 84.7 ps at TT against 60 ps on the 22 pins of one leaf net of the MAC array's operand clock. The wire of that leaf net makes the slew; the ECO does not (96.8 ps at SS before it, 83.4 ps after).
+* Skew at the port registers of `core_clk`: 59.1 ps at SS against 47.2 ps, on `u_mac_array.weight_stage[50]`, which ends scan chain 0 and so counts as the register of `scan_out[0]`. Its gated clock arrives late.
+* Slew: one pin at 328.6 ps at SS against 320 ps, on a net from a staging register of the MAC array that the ECO's slew repair, with no margin, left.
 
-Open:
+Setup and hold pass at every corner in both modes, the static drop passes with margin on both rails, and the rule check, LVS, DRC on the sampled windows and the comparison of the final netlist with the RTL pass. The first sign-off run of route-8 failed its record check as well, because `runs/signoff.csv` still held run route-4's figures (151 mW). `signoff run --record` on the same results renewed it: @RECORD@.
 
-* Timing: hold misses at SS and FF and one setup miss of 2.2 ps at SS, and 55 pins over the slew limit. The timing ECO, which repairs them, stops with DRT-1231 (no access point for a flop's scan-enable pin) in its detailed route. The cause has not been found.
-* IR drop: 7.20% on VDD and 4.33% on VSS, against 2.5%. The grid needs more straps to the SRAM supply pins.
-* Output ports: 24 meet logic with no buffer between.
-* The RTL comparison of the final netlist: 6 outputs and 377 registers differ, with unpaired registers on both sides. Not analysed yet. The six outputs are `disp_data[16]` to `disp_data[21]`, tied to 1 in the netlist, where the RTL holds unreset registers that are always loaded with 1.
-* The sign-off rule check of the routing stops with DRT-0233, since the derived seven-metal technology keeps the V9 and Pad layers with no via. The router itself reports 0 violations.
-* `make signoff` has not yet run end to end on one commit with the ECO off: run route-4 ran to the routed database on 9191205 and went on from there on fd402f9. The stages before the ECO do not read the files changed in between.
-* Two mutants survive. `u_mac_array.stage_valid` stuck at 1 only keeps a clock gate open, and bit 8 of the `corr_pixels_done` increment inverted cancels over every pair of pixels. Neither changes any output in a cycle-by-cycle comparison of all 12 bench runs (`tb/README.rst`), which is not a proof.
+Run route-8 is not a clean run of one commit. It started on a clean checkout of commit 8480aa7 with an empty build folder, and the ECO script of commit 8e3a38a was checked out over it before the ECO stage began. No earlier stage reads that file. After sign-off the checkout was moved to commit 308eff3, which redid only the layout picture and the known-risk report. The runs that decided the closure work are recorded in `runs/` (route-5 to route-8). Release 1.0 has not been made: the release needs one clean run of one commit, and nothing open.
+
+Other weaknesses:
+
+* The ECO routes every signal net again after its repair, because partial routes stopped with DRT-1231 twice. That costs half an hour, and the new wires moved hold at FF from the repair's 10 ps margin to +0.5 ps in run route-6 and +9.3 ps in run route-8 (the ECO's own figures), so that margin is thin.
+* The flow's own final timing report reads hold at FF 6.6 ps worse than sign-off in run route-8 (-0.5 against +6.1 ps), where the ECO's report agrees with sign-off within 3.2 ps. The cause has not been found.
+* Two mutants survive: `u_mac_array.stage_valid` stuck at 1 only keeps a clock gate open, and bit 8 of the `corr_pixels_done` increment inverted cancels over every pair of pixels. The bench sees only the ports and may not reach inside the design, so it cannot tell either apart, and neither has a formal proof (`tb/README.rst`).
+* Ten register compare points of the RTL comparison (`u_sequencer.corr_pixels` among them) rest on random simulation, not on a proof.
 * The bench runs at 32 lanes only.
 
-CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. Its last run, from a clean clone of commit ae01089 with an empty HOME, passed all 8 steps in 26 minutes. Coverage in that run: 100% of lines and branches, with one exclusion in `signoff/coverage.toml`. The later commits change only the README and the records.
+CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. @CI@
+
+## Hand-off views
+
+`make handoff HANDOFF_RUN=NAME` packs the views of the final database into `build/handoff/`: the GDS, the seven-metal technology LEF and the block's LEF abstract, Liberty timing models at SS and FF (each written with its corner alone), the netlist with and without supply pins, SPEF at SS and FF, the SDC of both modes, and the IR report with the drop maps and the feed points. It fails unless sign-off judged exactly that database, GDS and SDC, and it checks the views against each other before it writes the MANIFEST. `doc/integration.rst` tells an integrator how to place, feed, clock, time and test the block.
+
+The views of run route-8 were packed from commit 308eff3 and its views check passed. The views are not committed.
 
 ## Own checks
 
-These scripts cover the targets that `signoff` does not measure. Each has a target that runs it on a bad input, where it must fail, and `make checks-selftest` runs them. `make signoff` runs every one on the final results.
+These scripts cover the targets that `signoff` does not measure. Each has a target that runs it on a bad input, where it must fail, and `make checks-selftest` runs them. `make signoff` runs every one on the final results, and `make handoff` runs the views check.
 
 | Check | Target | Command | Bad input |
 |---|---|---|---|
@@ -63,7 +75,9 @@ These scripts cover the targets that `signoff` does not measure. Each has a targ
 | SLVT share | at most 28% of instances | `make check-slvt-share` | a netlist with too many SLVT cells |
 | Outline and starting utilization | 1.2:1 and 52% | `make check-outline` | a square die |
 | GDS layers | no shape on M8, M9, V7 or V8 | `make check-gds-layers` | a GDS with an M8 shape |
-| Floorplan and scan settings of the placed design | macros, pin sides, chains, layers | `make -f flow/flow.mk flow-check` | a flipped pyramid bank |
+| Vias of the DEF in the GDS | every via streamed | part of `make route-gds` | a GDS streamed from another folder |
+| Floorplan and scan settings of the placed design | macros, pin sides, chains, layers, outline | `make -f flow/flow.mk flow-check` | a flipped pyramid bank |
+| Hand-off views | same ports in LEF, Liberty and netlists; nothing above M7 in LEF and GDS | `make check-views` | views with a missing port and an M8 shape |
 
 ## Tools
 
@@ -78,8 +92,9 @@ The build uses the tools installed on the design machine: `signoff` (the project
 | `make bench` | Sign-off lock, design and bench checks on the RTL |
 | `make place` | Synthesis, floorplan, power grid, scan swap and placement under `build/flow/` |
 | `make route` | Clock tree, routing, timing ECO, fill, GDS, routed timing and picture under `build/route/` |
+| `make route-risks` | Slack of the known-risk paths at SS from the final database |
 | `make signoff` | Everything from the checkout to GDS, then `signoff run` and every own check |
-| `make handoff` | The hand-off views under `build/handoff/` |
+| `make handoff HANDOFF_RUN=NAME` | The hand-off views under `build/handoff/` |
 | `make ci` | Everything CI runs (`.ci/run` calls it on a clean checkout) |
 
 The test command is `bash .ci/run`. It prints one line per step and ends with `ci: N passed, N failed`.
