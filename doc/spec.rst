@@ -239,6 +239,8 @@ SRAM clock lead at SS                  40 ps        Read path against input hold
 
 The second target is met by the order of the chains, not by the tree. After the tree is built, each chain is ordered again leaf net by leaf net, so that a shift path runs between flops on one leaf net. A leaf net's flops arrive within a few ps of each other. Note that any hold margin in the repair comes on top of the 15 ps, so with a margin of 20 ps nearly every shift path still gets one delay cell.
 
+In run route-8 the registers of ``core_clk`` arrived within 95.1 ps of each other at SS (357.8 to 452.9 ps), and the SRAM clock pins led their input registers by 25.9 to 46.7 ps at SS. Two figures that sign-off judges were missed: one leaf net of the MAC array's operand clock gave 84.7 ps of clock slew at TT against 60 ps, and the register that ends scan chain 0, on a late gated branch, put the skew at the port registers at 59.1 ps against 47.2 ps.
+
 Floorplan
 ---------
 
