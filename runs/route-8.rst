@@ -116,7 +116,9 @@ The misses that remain:
 ``signoff run signoff/abeam_due.toml --record -j 8`` on the same results,
 with the pending rows for clocks and electrical, then ended::
 
-   (to be filled)
+   SIGNOFF OPEN abeam_due (not signed off): 26 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures, and wrote ``runs/signoff.csv`` (``runs/route-8-record.txt``).
 
 The own checks passed on the same results: scan shift through all 8
 chains (7,547 flops), four-state, GDS layers, the vias of the DEF in the

@@ -44,7 +44,7 @@ The design is not signed off. Run route-8 ended with 26 of sign-off's checks pas
 * Skew at the port registers of `core_clk`: 59.1 ps at SS against 47.2 ps, on `u_mac_array.weight_stage[50]`, which ends scan chain 0 and so counts as the register of `scan_out[0]`. Its gated clock arrives late.
 * Slew: one pin at 328.6 ps at SS against 320 ps, on a net from a staging register of the MAC array that the ECO's slew repair, with no margin, left.
 
-Setup and hold pass at every corner in both modes, the static drop passes with margin on both rails, and the rule check, LVS, DRC on the sampled windows and the comparison of the final netlist with the RTL pass. The first sign-off run of route-8 failed its record check as well, because `runs/signoff.csv` still held run route-4's figures (151 mW). `signoff run --record` on the same results renewed it: @RECORD@.
+Setup and hold pass at every corner in both modes, the static drop passes with margin on both rails, and the rule check, LVS, DRC on the sampled windows and the comparison of the final netlist with the RTL pass. The first sign-off run of route-8 failed its record check as well, because `runs/signoff.csv` still held run route-4's figures (151 mW). `signoff run --record` on the same results, from commit 308eff3 with the pending rows of route-8, renewed it and ended SIGNOFF OPEN with 26 checks passed and clocks and electrical open (`runs/route-8-record.txt`).
 
 Run route-8 is not a clean run of one commit. It started on a clean checkout of commit 8480aa7 with an empty build folder, and the ECO script of commit 8e3a38a was checked out over it before the ECO stage began. No earlier stage reads that file. After sign-off the checkout was moved to commit 308eff3, which redid only the layout picture and the known-risk report. The runs that decided the closure work are recorded in `runs/` (route-5 to route-8). Release 1.0 has not been made: the release needs one clean run of one commit, and nothing open.
 
@@ -56,7 +56,7 @@ Other weaknesses:
 * Ten register compare points of the RTL comparison (`u_sequencer.corr_pixels` among them) rest on random simulation, not on a proof.
 * The bench runs at 32 lanes only.
 
-CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. @CI@
+CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. Its last run, from a clean clone of commit d566b7e with an empty HOME, passed all 9 steps in 9 min 21 s. Coverage in the sign-off run of route-8: 100% of lines and branches, with one exclusion in `signoff/coverage.toml`. The later commits change only the documents and the records.
 
 ## Hand-off views
 
@@ -66,7 +66,7 @@ The views of run route-8 were packed from commit 308eff3 and its views check pas
 
 ## Own checks
 
-These scripts cover the targets that `signoff` does not measure. Each has a target that runs it on a bad input, where it must fail, and `make checks-selftest` runs them. `make signoff` runs every one on the final results, and `make handoff` runs the views check.
+These scripts cover the targets that `signoff` does not measure. Each has a target that runs it on a bad input, where it must fail. `make checks-selftest` runs those of the first five and of the views check, `make signoff` runs the via count's, and CI runs the floorplan check's. `make signoff` runs every check on the final results, and `make handoff` runs the views check.
 
 | Check | Target | Command | Bad input |
 |---|---|---|---|
