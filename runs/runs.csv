@@ -18,3 +18,4 @@ route-6,43bc852 and a54de89,sign-off,2.1,0.0,0.5,0,0,30220,"ECO on, every net ro
 route-7,3faa505 and 9a5838d,ECO and sign-off (stopped),6.7,0.0,-18.5,0,0,,"ECO again on the route-6 routed database: clock wires kept (clock slew passes), 20% slew margin (hold -18.5 ps at FF on a weight SRAM input, 3 slew pins at 330 ps)"
 route-8,8480aa7 (ECO of 8e3a38a),sign-off,11.6,0.0,6.1,0,0,30226,"frozen outline; ECO keeps clock wires: 0 violations; signoff: 26 passed, open clocks (clock slew 84.7 ps, port skew 59.1 ps) and electrical (1 pin 328.6 ps); IR 1.38%/1.33%, 87.9 mW"
 ci-6,d566b7e,place,,,,,,,"clean clone, bash .ci/run with an empty HOME: 9 passed, 0 failed in 9 min 21 s (frozen outline, new picture scripts)"
+ci-7,f7ffad7,place,,,,,,,"clean clone, bash .ci/run with an empty HOME: 9 passed, 0 failed in 8 min 2 s"

@@ -56,7 +56,7 @@ Other weaknesses:
 * Ten register compare points of the RTL comparison (`u_sequencer.corr_pixels` among them) rest on random simulation, not on a proof.
 * The bench runs at 32 lanes only.
 
-CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. Its last run, from a clean clone of commit d566b7e with an empty HOME, passed all 9 steps in 9 min 21 s. Coverage in the sign-off run of route-8: 100% of lines and branches, with one exclusion in `signoff/coverage.toml`. The later commits change only the documents and the records.
+CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. Its last run, from a clean clone of commit f7ffad7 with an empty HOME, passed all 9 steps in 8 min 2 s. Coverage in the sign-off run of route-8: 100% of lines and branches, with one exclusion in `signoff/coverage.toml`. The later commits change only the documents and the records.
 
 ## Hand-off views
 
