@@ -99,8 +99,9 @@ The misses that remain:
   switches in 31.5 ps, and the far pins read 96.8 ps at SS on the routed
   database before the ECO and 83.4 ps after it, so the wire of that leaf
   net makes the slew, not the ECO. The net has 12 pins within a box of
-  27.7 by 4.3 um. Its layers were not read, and why its wire is that
-  slow has not been found. In run route-6 the same leaf nets read
+  27.7 by 4.3 um and 15.3 fF. In ``final_ss.spef`` its wire has 2.35 kOhm
+  in 35 resistors, one of them 978 Ohm. Which layer or via that resistor
+  is was not read, and why the wire is that resistive has not been found. In run route-6 the same leaf nets read
   29 ps before its ECO. A bound on the wire length of the tree's leaf
   clusters is the next fix to try; it has not been tried.
 * clocks, port skew: ``u_mac_array.weight_stage[50]`` ends scan chain 0,
