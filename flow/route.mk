@@ -40,7 +40,7 @@ CTS_DB := $(ROUTE_DIR)/cts.odb
 route-cts: $(CTS_DB)
 
 $(ROUTE_STAMPS)/cts.md5: $(ROUTE_PLACED) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/cts.tcl \
-  $(PROJECT_ROOT)/flow/scripts/cts_sram_taps.tcl $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl \
+  $(PROJECT_ROOT)/flow/scripts/cts_sram_taps.tcl $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl $(PROJECT_ROOT)/flow/scripts/port_registers.tcl \
   $(FLOW_BUILD)/scan_chains.txt $(PROJECT_ROOT)/constraints/func.sdc flow-always
 	$(content_stamp)
 
@@ -199,9 +199,26 @@ $(ROUTE_IMAGE): $(ROUTE_STAMPS)/image.md5
 	  $(PROJECT_ROOT)/flow/scripts/route_image.tcl 2>&1 | tee $(ROUTE_DIR)/logs/route_image.log
 	$(FLOW_PYTHON) $(PROJECT_ROOT)/flow/scripts/render.py $(ROUTE_DIR)/images/routed.txt $@
 
+# Clock pin slew and port register arrivals at SS, TT and FF, after the
+# tree on placement estimates and on the final routed wires
+CLOCK_SCRIPTS := $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/clock_report.tcl \
+  $(PROJECT_ROOT)/flow/scripts/port_registers.tcl $(PROJECT_ROOT)/flow/scripts/cts_sram_taps.tcl $(PROJECT_ROOT)/constraints/func.sdc
+CLOCK_REPORTS := $(foreach stage,cts final,$(foreach corner,ss tt ff,$(ROUTE_DIR)/reports/clock_$(stage)_$(corner).rpt))
+
+.PHONY: route-clocks
+route-clocks: $(CLOCK_REPORTS)
+
+$(ROUTE_DIR)/reports/clock_cts_%.rpt: $(CTS_DB) $(CLOCK_SCRIPTS)
+	cd $(ROUTE_DIR) && env $(ROUTE_ENV) CORNER=$* CLOCK_STAGE=cts $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit \
+	  $(PROJECT_ROOT)/flow/scripts/clock_report.tcl 2>&1 | tee $(ROUTE_DIR)/logs/clock_cts_$*.log
+
+$(ROUTE_DIR)/reports/clock_final_%.rpt: $(FINAL_DB) $(CLOCK_SCRIPTS)
+	cd $(ROUTE_DIR) && env $(ROUTE_ENV) CORNER=$* CLOCK_STAGE=final $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit \
+	  $(PROJECT_ROOT)/flow/scripts/clock_report.tcl 2>&1 | tee $(ROUTE_DIR)/logs/clock_final_$*.log
+
 # Everything after placement
 .PHONY: route
-route: $(FINAL_GDS) $(ROUTE_TIMING) $(ROUTE_IMAGE)
+route: $(FINAL_GDS) $(ROUTE_TIMING) $(ROUTE_IMAGE) $(CLOCK_REPORTS)
 
 # Power feed points from the final outline. The generated file is committed,
 # so the run fails if the outline has moved them.
@@ -216,6 +233,6 @@ $(POWER_SOURCES): $(FINAL_DEF) $(PROJECT_ROOT)/flow/scripts/power_sources.py
 
 # Pipes in these recipes must fail when their first command fails
 ROUTE_TARGETS := $(CTS_DB) $(GRT_DB) $(ROUTED_DB) $(ECO_DB) $(FINAL_DEF) $(FINAL_DB) $(FINAL_GDS) $(ROUTE_TIMING) $(ROUTE_RISKS) $(ROUTE_IMAGE) \
-  route-gds-check-fails
+  $(CLOCK_REPORTS) route-gds-check-fails
 $(ROUTE_TARGETS): SHELL := /bin/bash
 $(ROUTE_TARGETS): .SHELLFLAGS := -o pipefail -c

@@ -4,6 +4,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $project_root/flow/scripts/route_setup.tcl
 source $project_root/flow/scripts/cts_sram_taps.tcl
 source $project_root/flow/scripts/scan_stitch.tcl
+source $project_root/flow/scripts/port_registers.tcl
 open_corners $run_dir/placed.odb
 set block [ord::get_db_block]
 file mkdir $run_dir/reports
@@ -41,6 +42,43 @@ progress "clock_tree_synthesis"
 clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Move stray leaf buffers to their registers. The tree puts a leaf buffer at
+# its branch point, and where that falls on an SRAM it is pushed to the
+# macro's edge, at times the one away from its registers. In run route-8
+# four leaf nets of the lane operand clock crossed the 16.7 um SRAM column
+# so, and two of them broke the clock slew limit (84.7 ps at TT).
+set moved_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set xs {}
+  set ys {}
+  set dummies {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+      continue
+    }
+    lappend xs [centre_x [$iterm getInst]]
+    lappend ys [centre_y [$iterm getInst]]
+  }
+  if {![llength $xs]} continue
+  set x [centre_x $inst]
+  set y [centre_y $inst]
+  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+  if {$x >= [tcl::mathfunc::min {*}$xs] - $reach && $x <= [tcl::mathfunc::max {*}$xs] + $reach
+      && $y >= [tcl::mathfunc::min {*}$ys] - $reach && $y <= [tcl::mathfunc::max {*}$ys] + $reach} continue
+  set to_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set to_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  foreach cell [concat [list $inst] $dummies] {
+    set box [$cell getBBox]
+    $cell setLocation [expr {$to_x - [$box getDX] / 2}] [expr {$to_y - [$box getDY] / 2}]
+  }
+  lappend moved_leaves [format "%s from (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$to_x / 1000.0}] [expr {$to_y / 1000.0}]]
+}
+progress "moved [llength $moved_leaves] leaf buffers to their registers"
 estimate_parasitics -placement
 
 # Hang the SRAM clocks on the register tree, ahead of their registers
@@ -62,7 +100,10 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # Report the tree before repair
-report_clock_skew > $report
+file delete $report
+report_line $report "leaf buffers moved to their registers: [llength $moved_leaves]"
+foreach line $moved_leaves { report_line $report "  $line" }
+report_clock_skew >> $report
 report_clock_latency >> $report
 foreach corner {ss ff} {
   report_line $report "before repair at $corner: setup [format %.1f [worst_slack_at $corner max]] ps, hold [format %.1f [worst_slack_at $corner min]] ps"

@@ -5,7 +5,7 @@ source $project_root/flow/scripts/route_setup.tcl
 source $project_root/flow/scripts/fill.tcl
 source $project_root/flow/scripts/cts_sram_taps.tcl
 source $project_root/flow/scripts/eco_skew.tcl
-open_corners $run_dir/routed.odb 1
+open_corners $run_dir/routed.odb 0
 set block [ord::get_db_block]
 file mkdir $run_dir/reports
 set report $run_dir/reports/eco.rpt
@@ -20,6 +20,20 @@ proc report_routed {label spef} {
   foreach corner {ss ff} {
     read_spef -corner $corner $spef
   }
+
+  # Count the port budgets from the routed wires. Read before the SPEF, the
+  # constraints took their reference register on placement estimates, and
+  # the flow read hold at FF 6.6 ps worse than sign-off in run route-8.
+  # OpenSTA can't replace a delay with a reference pin, so the constraints
+  # are read so once, on the wires of the first route.
+  if {!$::clock_tree_built} {
+    set ::clock_tree_built 1
+    read_sdc $::project_root/constraints/func.sdc
+    unset_case_analysis [get_ports scan_en]
+    foreach corner {ss ff} {
+      read_spef -corner $corner $spef
+    }
+  }
   foreach corner {ss ff} {
     report_line $report "$label at $corner: setup [format %.1f [worst_slack_at $corner max]] ps,\
       hold [format %.1f [worst_slack_at $corner min]] ps"
@@ -27,6 +41,12 @@ proc report_routed {label spef} {
   report_line $report "$label tns at ss: [format %.1f [tns_at ss]] ps"
   report_line $report "$label slew violations: [sta::max_slew_violation_count]"
   report_line $report "$label capacitance violations: [sta::max_capacitance_violation_count]"
+}
+
+# No setup, hold, slew or capacitance miss at either corner
+proc routed_clean {} {
+  return [expr {[worst_slack_at ss max] >= 0.0 && [worst_slack_at ss min] >= 0.0 && [worst_slack_at ff min] >= 0.0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 }
 
 # Connections of every signal net, to find the nets that the repair changes
@@ -57,8 +77,7 @@ if {!$eco_repair} {
   exit
 }
 
-if {[worst_slack_at ss max] >= 0.0 && [worst_slack_at ss min] >= 0.0 && [worst_slack_at ff min] >= 0.0
-    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+if {[routed_clean]} {
   report_line $report "no violation, database unchanged"
   file copy -force $run_dir/routed.odb $::env(STAGE_DB)
   # The copy keeps the routed database's date; give it the stage's own, or
@@ -67,136 +86,148 @@ if {[worst_slack_at ss max] >= 0.0 && [worst_slack_at ss min] >= 0.0 && [worst_s
   exit
 }
 
-# Repair on the extracted parasitics, with new nets by estimate. Cells that
-# the repair leaves alone are locked, so that legalization moves only new
-# and resized cells.
-progress "repair"
-set before [net_signatures]
-set old_cells [dict create]
-set old_places [dict create]
-foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] [[$inst getMaster] getName]
-  dict set old_places [$inst getName] [$inst getLocation]
-}
-remove_fillers
-# A failure here leaves the clocks as built and is reported; the repair
-# below runs either way
-if {[catch {advance_launch_clocks $report} advanced]} {
-  report_line $report "useful skew step failed: $advanced"
-  set advanced 0
-}
-report_line $report "launch registers moved to an earlier clock net: $advanced"
-
-# Route globally before the repair. With the SPEF read, the resizer times a
-# new buffer's nets from global routes, and without them its buffering
-# moves crashed (signal 11 in getPinGridPositions) on the routed database
-# of run route-6.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/eco_congestion.rpt -verbose
-
-# Repair slew with no margin. In run route-7 a 20% margin buffered the
-# loads off register outputs that feed the weight SRAMs, and after the
-# wires were routed again those paths were up to 31 ps faster than the hold
-# repair had timed them (hold -18.5 ps at FF).
-repair_design
-# Keep 10 ps of setup in hand for the nets routed again: on the routed
-# database of run route-4 a repair to 0 ps came out at -12.7 ps once 11,440
-# nets beside the new cells were routed again
-repair_timing -setup -setup_margin 10.0 -skip_last_gasp
-set count [llength [$block getInsts]]
-repair_hold $eco_hold_margin
-report_line $report "hold buffers inserted: [expr {[llength [$block getInsts]] - $count}]"
-report_hold_buffers $report
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Repair and route again until the new wires leave no miss, in two rounds
+# at most. The first round's repair is timed on the old wires, and in run
+# route-8 hold at FF moved from its 10 ps margin to +9.3 ps once every
+# signal net had been routed again.
+for {set round 1} {$round <= 2} {incr round} {
+  # Repair on the extracted parasitics, with new nets by estimate. Cells that
+  # the repair leaves alone are locked, so that legalization moves only new
+  # and resized cells.
+  progress "repair"
+  set before [net_signatures]
+  set old_cells [dict create]
+  set old_places [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [[$inst getMaster] getName]
+    dict set old_places [$inst getName] [$inst getLocation]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Reroute every net whose pins changed or moved
-set after [net_signatures]
-set changed_nets [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  dict set changed_nets $name $net
-}
-report_line $report "nets changed by the repair: [dict size $changed_nets]"
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne [[$inst getMaster] getName]
-      || [dict get $old_places $name] ne [$inst getLocation]} {
-    incr changed_cells
+  remove_fillers
+  # A failure here leaves the clocks as built and is reported; the repair
+  # below runs either way
+  if {$round == 1} {
+    if {[catch {advance_launch_clocks $report} advanced]} {
+      report_line $report "useful skew step failed: $advanced"
+      set advanced 0
+    }
+    report_line $report "launch registers moved to an earlier clock net: $advanced"
   }
-}
-report_line $report "cells added, resized or moved: $changed_cells"
 
-# Route every signal net again, from new global routes. Routing only the
-# changed nets and their neighbours stopped twice with DRT-1231: in run
-# route-4 on a flop's scan-enable pin whose net the repair had not touched,
-# and in run route-5 on a flop beside none of the 10 new cells, after which
-# the second attempt stalled at 128 violations for 64 passes. With no
-# signal wire left, the router computes every pin's access as in the first
-# detailed route, which ended at 0 violations after 10 passes in run
-# route-5. The clock nets keep their wires unless the repair changed them:
-# routed again in run route-6, a leaf net of the lane 0 operand clock went
-# from 29 to 86 ps of slew at SS, and 22 clock pins broke the limit.
-set rerouted 0
-set clock_nets_kept 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_nets [$net getName]]} {
-    incr clock_nets_kept
-    continue
+  # Route globally before the repair. With the SPEF read, the resizer times a
+  # new buffer's nets from global routes, and without them its buffering
+  # moves crashed (signal 11 in getPinGridPositions) on the routed database
+  # of run route-6.
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/eco_congestion.rpt -verbose
+
+  # Repair slew to 5% below the limit, since sign-off derates net and cell
+  # delays by 5% and reads slews that much higher. With no margin one pin
+  # came out at 328.6 ps against 320 in run route-8, and a 20% margin in run
+  # route-7 buffered the loads off the registers that feed the weight SRAMs,
+  # whose hold then moved by up to 31 ps once the wires were routed again.
+  repair_design -slew_margin 5
+  # Keep 10 ps of setup in hand for the nets routed again: on the routed
+  # database of run route-4 a repair to 0 ps came out at -12.7 ps once 11,440
+  # nets beside the new cells were routed again
+  repair_timing -setup -setup_margin 10.0 -skip_last_gasp
+  set count [llength [$block getInsts]]
+  repair_hold $eco_hold_margin
+  report_line $report "round $round, hold buffers inserted: [expr {[llength [$block getInsts]] - $count}]"
+  report_hold_buffers $report
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
+
+  # Reroute every net whose pins changed or moved
+  set after [net_signatures]
+  set changed_nets [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    dict set changed_nets $name $net
+  }
+  report_line $report "nets changed by the repair: [dict size $changed_nets]"
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne [[$inst getMaster] getName]
+        || [dict get $old_places $name] ne [$inst getLocation]} {
+      incr changed_cells
+    }
+  }
+  report_line $report "cells added, resized or moved: $changed_cells"
+
+  # Route every signal net again, from new global routes. Routing only the
+  # changed nets and their neighbours stopped twice with DRT-1231: in run
+  # route-4 on a flop's scan-enable pin whose net the repair had not touched,
+  # and in run route-5 on a flop beside none of the 10 new cells, after which
+  # the second attempt stalled at 128 violations for 64 passes. With no
+  # signal wire left, the router computes every pin's access as in the first
+  # detailed route, which ended at 0 violations after 10 passes in run
+  # route-5. The clock nets keep their wires unless the repair changed them:
+  # routed again in run route-6, a leaf net of the lane 0 operand clock went
+  # from 29 to 86 ps of slew at SS, and 22 clock pins broke the limit.
+  set rerouted 0
+  set clock_nets_kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_nets [$net getName]]} {
+      incr clock_nets_kept
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  if {$clock_nets_kept == 0} { error "eco: no clock net found to keep" }
+  report_line $report "nets whose wires were destroyed and routed again: $rerouted"
+  report_line $report "clock nets that keep their wires: $clock_nets_kept"
+
+  progress "global_route"
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/eco_congestion.rpt -verbose
+
+  # Same passes as the first detailed route (flow/scripts/route.tcl)
+  progress "detailed_route"
+  detailed_route -output_drc $run_dir/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 24
+  if {![design_is_routed]} { error "eco: some nets are not routed" }
+  set violations [drt::detailed_route_num_drvs]
+  report_line $report "router violations: $violations"
+  # As after the first detailed route, sign-off's rule check judges any that remain
+
+  # Fill and connect the supplies of the new cells
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  puts "eco: write $::env(STAGE_DB)"
+  write_db $::env(STAGE_DB)
+
+  # Report timing from the new wires, after the database is written
+  progress "extract_parasitics"
+  set_cut_resistances
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $run_dir/eco_after.spef
+  report_routed "after round $round" $run_dir/eco_after.spef
+
+  if {[routed_clean]} break
 }
-if {$clock_nets_kept == 0} { error "eco: no clock net found to keep" }
-report_line $report "nets whose wires were destroyed and routed again: $rerouted"
-report_line $report "clock nets that keep their wires: $clock_nets_kept"
-
-progress "global_route"
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/eco_congestion.rpt -verbose
-
-# Same passes as the first detailed route (flow/scripts/route.tcl)
-progress "detailed_route"
-detailed_route -output_drc $run_dir/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 24
-if {![design_is_routed]} { error "eco: some nets are not routed" }
-set violations [drt::detailed_route_num_drvs]
-report_line $report "router violations: $violations"
-# As after the first detailed route, sign-off's rule check judges any that remain
-
-# Fill and connect the supplies of the new cells
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-puts "eco: write $::env(STAGE_DB)"
-write_db $::env(STAGE_DB)
-
-# Report timing from the new wires, after the database is written
-progress "extract_parasitics"
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $run_dir/eco_after.spef
-report_routed after $run_dir/eco_after.spef
 report_tns >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $report

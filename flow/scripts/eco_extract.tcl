@@ -8,5 +8,6 @@ read_db $run_dir/routed.odb
 # Extract in a session of its own, because extraction drops the router's
 # patches from the database that the ECO writes
 progress "extract_parasitics"
+set_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $run_dir/eco_before.spef

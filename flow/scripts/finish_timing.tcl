@@ -9,13 +9,16 @@ read_db $run_dir/final.odb
 
 # Extract the routed wires with the platform's rules
 progress "extract_parasitics at $corner"
+set_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $run_dir/final_$corner.spef
 write_spef $spef
 
-# Read the functional constraints with propagated clocks, then the SPEF
-# again, because a load set after the parasitics is timed wrongly until
-# they are read once more
+# Read the SPEF before the functional constraints, so that the mean clock
+# arrival that the port budgets count from is taken on the routed wires,
+# then read it again, because a load set after the parasitics is timed
+# wrongly until they are read once more
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/func.sdc
 read_spef $spef

@@ -168,6 +168,15 @@ proc reorder_scan_chains {chain_file new_file} {
   }
   close $input
 
+  # Take the clock arrival at SS of every core_clk register, and their mean
+  set mean [mean_register_arrival core_clk ss]
+  set arrivals [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[catch {clock_arrival $pin ss} arrival]} continue
+    dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] $arrival
+  }
+  puts [format "scan: mean clock arrival of core_clk %.1f ps at SS" $mean]
+
   set output [open $new_file w]
   set crossings_before 0
   set crossings_after 0
@@ -176,47 +185,76 @@ proc reorder_scan_chains {chain_file new_file} {
     if {[llength $members] != $count} { error "scan: chain $chain lists [llength $members] flops, not $count" }
     incr crossings_before [leaf_crossings $members]
 
-    # Walk the leaf clusters from the chain's first flop, nearest first
+    # End a core_clk chain on a register near its scan_out pin whose
+    # arrival is near the mean. The last flop is the register of scan_out,
+    # and in run route-8 chain 0 ended on a gated weight staging register
+    # 59 ps after the mean, beyond the skew limit at the port registers.
+    set end ""
+    if {[dict exists $arrivals [[lindex $members 0] getName]]} {
+      set end [chain_end_register $members $arrivals $mean [$block findBTerm $scan_out]]
+      puts [format "scan: chain %d ends on %s, %+.1f ps from the mean" $chain [$end getName] \
+        [expr {[dict get $arrivals [$end getName]] - $mean}]]
+    }
+
+    # Walk the leaf clusters from the chain's first flop, nearest first,
+    # with the end register's cluster last and that register at its end
     set clusters [dict create]
+    set end_leaf ""
     foreach inst $members {
+      if {$inst eq $end} {
+        set end_leaf [[[$inst findITerm CLK] getNet] getName]
+        continue
+      }
       dict lappend clusters [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set last_cluster {}
+    if {$end_leaf ne "" && [dict exists $clusters $end_leaf]} {
+      set last_cluster [dict get $clusters $end_leaf]
+      dict unset clusters $end_leaf
     }
     set first [lindex $members 0]
     set x [centre_x $first]
     set y [centre_y $first]
     set order {}
-    while {[dict size $clusters]} {
-      set best ""
-      set best_distance 0
-      dict for {leaf insts} $clusters {
-        foreach inst $insts {
-          set distance [expr {abs([centre_x $inst] - $x) + abs([centre_y $inst] - $y)}]
-          if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-          }
-        }
+    foreach phase {rest last} {
+      if {$phase eq "last"} {
+        if {![llength $last_cluster]} break
+        set clusters [dict create $end_leaf $last_cluster]
       }
-      set remaining [dict get $clusters $best]
-      dict unset clusters $best
-      while {[llength $remaining]} {
-        set index 0
-        set best_distance -1
-        for {set i 0} {$i < [llength $remaining]} {incr i} {
-          set inst [lindex $remaining $i]
-          set distance [expr {abs([centre_x $inst] - $x) + abs([centre_y $inst] - $y)}]
-          if {$best_distance < 0 || $distance < $best_distance} {
-            set index $i
-            set best_distance $distance
+      while {[dict size $clusters]} {
+        set best ""
+        set best_distance 0
+        dict for {leaf insts} $clusters {
+          foreach inst $insts {
+            set distance [expr {abs([centre_x $inst] - $x) + abs([centre_y $inst] - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+              set best $leaf
+              set best_distance $distance
+            }
           }
         }
-        set inst [lindex $remaining $index]
-        set remaining [lreplace $remaining $index $index]
-        lappend order $inst
-        set x [centre_x $inst]
-        set y [centre_y $inst]
+        set remaining [dict get $clusters $best]
+        dict unset clusters $best
+        while {[llength $remaining]} {
+          set index 0
+          set best_distance -1
+          for {set i 0} {$i < [llength $remaining]} {incr i} {
+            set inst [lindex $remaining $i]
+            set distance [expr {abs([centre_x $inst] - $x) + abs([centre_y $inst] - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+              set index $i
+              set best_distance $distance
+            }
+          }
+          set inst [lindex $remaining $index]
+          set remaining [lreplace $remaining $index $index]
+          lappend order $inst
+          set x [centre_x $inst]
+          set y [centre_y $inst]
+        }
       }
     }
+    if {$end ne ""} { lappend order $end }
     members_avoid_synchronizer_end order
     incr crossings_after [leaf_crossings $order]
 
@@ -263,6 +301,41 @@ proc reorder_scan_chains {chain_file new_file} {
   }
   close $output
   puts "scan: chains ordered by leaf clock net, $crossings_before leaf changes along the chains before, $crossings_after after"
+}
+
+# Pick the register nearest the scan_out pin among the ungated ones whose
+# arrival lies within 10 ps of the mean, or else among all within 5 ps, or
+# else the one nearest the mean. Ungated registers hang on the tree that the
+# port budgets count from, so their arrival follows the mean at every
+# corner. Chain 0 runs through the MAC array, which has 2 ungated registers.
+proc chain_end_register {members arrivals mean port} {
+  set box [$port getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_cost {}
+  foreach inst $members {
+    if {[is_synchronizer_first_stage $inst]} continue
+    set name [$inst getName]
+    if {![dict exists $arrivals $name]} continue
+    set offset [expr {abs([dict get $arrivals $name] - $mean)}]
+    set ungated [string match *core_clk_regs [[[$inst findITerm CLK] getNet] getName]]
+    set distance [expr {abs([centre_x $inst] - $port_x) + abs([centre_y $inst] - $port_y)}]
+    if {$ungated && $offset <= 10.0} {
+      set cost [list 0 $distance]
+    } elseif {$offset <= 5.0} {
+      set cost [list 1 $distance]
+    } else {
+      set cost [list 2 $offset]
+    }
+    if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0]
+        || ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+      set best $inst
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} { error "scan: no register of core_clk in the chain" }
+  return $best
 }
 
 # Count the places where a chain passes from one leaf clock net to another

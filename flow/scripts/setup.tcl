@@ -47,6 +47,25 @@ proc open_stage {database} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Give the cut layers the via resistance of the platform's RC settings.
+# The technology LEF has none, so extraction took every via at 0 ohm, and
+# the routed clock arrivals at FF came out up to 15 ps earlier than in
+# sign-off, which sets these values before it extracts (run route-8).
+proc set_cut_resistances {} {
+  set tech [ord::get_db_tech]
+  set count 0
+  set settings [open $::env(SET_RC_TCL)]
+  while {[gets $settings line] >= 0} {
+    if {![regexp {^set_layer_rc -via (V\d) -resistance (\S+)} $line -> layer kilohms]} continue
+    set cut [$tech findLayer $layer]
+    if {$cut eq "NULL"} continue
+    $cut setResistance [expr {$kilohms * 1000.0}]
+    incr count
+  }
+  close $settings
+  if {$count == 0} { error "setup: no via resistance in $::env(SET_RC_TCL)" }
+}
+
 set_thread_count $::env(NUM_CORES)
 
 # Print a step with the time since the stage started
