@@ -112,7 +112,10 @@ set handle [open $sdc w]
 puts $handle [join $kept \n]
 close $handle
 
-# Time the block from the handed-off parasitics, with propagated clocks
+# Time the block from the handed-off parasitics, with propagated clocks.
+# The SPEF is read before the constraints too, so that the port budgets
+# count from the mean arrival on the routed wires.
+read_spef $out_dir/abeam_due_$corner.spef
 set ::clock_tree_built 1
 read_sdc $sdc
 read_spef $out_dir/abeam_due_$corner.spef

@@ -4,6 +4,8 @@ source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $project_root/flow/scripts/route_setup.tcl
 read_process_libraries SS
 read_db $run_dir/final.odb
+# Read the SPEF on both sides of the constraints, as in finish_timing.tcl
+read_spef $run_dir/final_ss.spef
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/func.sdc
 read_spef $run_dir/final_ss.spef
