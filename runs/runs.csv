@@ -19,3 +19,6 @@ route-7,3faa505 and 9a5838d,ECO and sign-off (stopped),6.7,0.0,-18.5,0,0,,"ECO a
 route-8,8480aa7 (ECO of 8e3a38a),sign-off,11.6,0.0,6.1,0,0,30226,"frozen outline; ECO keeps clock wires: 0 violations; signoff: 26 passed, open clocks (clock slew 84.7 ps, port skew 59.1 ps) and electrical (1 pin 328.6 ps); IR 1.38%/1.33%, 87.9 mW"
 ci-6,d566b7e,place,,,,,,,"clean clone, bash .ci/run with an empty HOME: 9 passed, 0 failed in 9 min 21 s (frozen outline, new picture scripts)"
 ci-7,f7ffad7,place,,,,,,,"clean clone, bash .ci/run with an empty HOME: 9 passed, 0 failed in 8 min 2 s"
+tree-1a,3039369,detailed route,-63.8,-643.7,-33.7,0,0,,"route-8's placed database; leaf buffers moved to their registers (132), chains end near the mean arrival; figures at global route; routed clock slew 46.0 ps at TT, port registers within 16.8 ps of the mean (own report)"
+tree-1b,3039369 (clusters 20 and 20 um),clock tree,-6.7,-43.7,6.3,,,,"route-8's placed database; core_clk spread 141.0 ps at SS against 97.8 in tree-1a; not kept"
+eco-1,3039369,ECO,7.9,0.0,9.0,,0,,"ECO on route-8's routed database: 5% slew margin, constraints on the routed wires; 8 hold buffers, 0 router violations, 0 slew misses; one round"
