@@ -225,6 +225,10 @@ Clock tree
 
 Each clock has one tree of BUFx12 cells from the stock tree builder, routed on M4 and above and estimated with M5's resistance. The SRAMs are taken off the tree before it is built. Each SRAM's clock gate is then hung on the register tree by a buffer chain of its own, from the tree buffer whose arrival puts the macro's clock pin 40 ps ahead of the mean arrival at the registers that drive the macro's inputs. The lead is measured at the macro's pin, with the gate (ICGx4) in the path, and it gives the macro's read data and setup more time at the cost of hold at its inputs.
 
+The leaf clusters are the builder's own, which picks 10 to 30 registers and a diameter of up to 50 um for each clock. The registers are dense enough for that: in the placement of run route-8 a circle of 20 um around a register held a median of 117 registers. Clusters bounded at 20 registers and 20 um, so that none could hold registers on both sides of an SRAM column (16.7 um wide, 20.7 um with its halos), spread the ``core_clk`` arrivals over 141 ps at SS against 98 ps, and were not kept (run tree-1).
+
+The builder places a leaf buffer at its branch point, and a branch point that falls on an SRAM is pushed to the macro's edge. Where that is the edge away from the registers, the leaf net must run round or over the macro, and in run route-8 two such nets broke the clock slew limit. After the tree is built, every leaf buffer that lies more than 5 um outside its registers' bounding box is therefore moved to their median point, with its dummy loads, before legalization. The move lengthens the upper tree net above it, which is driven by a BUFx12 and routed on M5 and above.
+
 The tree is built to these targets, which the flow's own report of the clock tree stage measures at the registers (mean of early and late arrival, clock gates and SRAMs left out):
 
 ====================================== ============ ==========================================
@@ -235,11 +239,15 @@ Spread of ``core_clk`` arrivals, SS    110 ps       Paths between clock-gate gro
 Skew between a scan flop and the flop  15 ps at FF  SDFHx1's CLK to QN at FF (28 ps) less its
 before it in its chain                              SI hold time (5 ps) and 8 ps uncertainty
 SRAM clock lead at SS                  40 ps        Read path against input hold
+Clock pin slew at TT                   54 ps        60 ps limit less 10%
+Port register arrival from the mean    47.15 ps     5% of the period, at SS, TT and FF
 ====================================== ============ ==========================================
 
 The second target is met by the order of the chains, not by the tree. After the tree is built, each chain is ordered again leaf net by leaf net, so that a shift path runs between flops on one leaf net. A leaf net's flops arrive within a few ps of each other. Note that any hold margin in the repair comes on top of the 15 ps, so with a margin of 20 ps nearly every shift path still gets one delay cell.
 
-In run route-8 the registers of ``core_clk`` arrived within 95.1 ps of each other at SS (357.8 to 452.9 ps), and the SRAM clock pins led their input registers by 25.9 to 46.7 ps at SS. Two figures that sign-off judges were missed: one leaf net of the MAC array's operand clock gave 84.7 ps of clock slew at TT against 60 ps, and the register that ends scan chain 0, on a late gated branch, put the skew at the port registers at 59.1 ps against 47.2 ps.
+The last flop of a chain is the register of its ``scan_out`` port, and the port registers are measured against the mean clock arrival at all registers of their clock. Each ``core_clk`` chain therefore ends on the register nearest its ``scan_out`` pin among the ungated registers whose arrival at SS lies within 10 ps of the mean, or else among all its registers within 5 ps. Ungated registers are preferred because their arrival follows the mean at every corner. Chain 0 runs through the MAC array, which holds only two ungated registers, so it ends on a gated lane register. The first flop of each chain stays as stitched.
+
+``make route-clocks`` writes the slew at every register clock pin, with the worst leaf nets, and the arrival of every port register against the mean, at SS, TT and FF, once after the tree on placement estimates and once on the final wires (``build/route/reports/clock_*.rpt``).
 
 Floorplan
 ---------
