@@ -24,6 +24,7 @@ help:
 -include flow/route.mk
 -include flow/handoff.mk
 -include checks/checks.mk
+-include formal/formal.mk
 
 # Run the bench through signoff
 bench:
