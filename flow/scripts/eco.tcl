@@ -64,6 +64,54 @@ proc net_signatures {} {
   return $signatures
 }
 
+# Global-route guides of every signal and clock net, as the router left them
+proc save_guides {} {
+  set saved [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set saved [$net getName] $guides
+  }
+  return $saved
+}
+
+# Give every net that the repair left alone its saved guides back, so that
+# the detailed router lays its wires where the first detailed route did.
+# Nets that the repair changed keep the new global routes.
+proc restore_guides {saved changed_nets} {
+  set tech [ord::get_db_tech]
+  set restored 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $changed_nets $name] || ![dict exists $saved $name]} continue
+    set guides [dict get $saved $name]
+    if {[llength $guides] == 0} continue
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    # A new guide goes to the head of the net's list: create them in
+    # reverse to keep the saved order
+    foreach guide [lreverse $guides] {
+      lassign $guide layer via x0 y0 x1 y1 congested jumper to_term
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+      set new [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer $box $congested]
+      $new setIsJumper $jumper
+      $new setIsConnectedToTerm $to_term
+    }
+    incr restored
+  }
+  return $restored
+}
+
 report_routed before $run_dir/eco_before.spef
 
 # The repair is on, and every signal net is routed again after it (below)
@@ -96,6 +144,8 @@ for {set round 1} {$round <= 2} {incr round} {
   # and resized cells.
   progress "repair"
   set before [net_signatures]
+  # The global routes below replace every net's guides; keep the router's
+  set saved_guides [save_guides]
   set old_cells [dict create]
   set old_places [dict create]
   foreach inst [$block getInsts] {
@@ -171,16 +221,20 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   report_line $report "cells added, resized or moved: $changed_cells"
 
-  # Route every signal net again, from new global routes. Routing only the
-  # changed nets and their neighbours stopped twice with DRT-1231: in run
-  # route-4 on a flop's scan-enable pin whose net the repair had not touched,
-  # and in run route-5 on a flop beside none of the 10 new cells, after which
-  # the second attempt stalled at 128 violations for 64 passes. With no
-  # signal wire left, the router computes every pin's access as in the first
-  # detailed route, which ended at 0 violations after 10 passes in run
-  # route-5. The clock nets keep their wires unless the repair changed them:
-  # routed again in run route-6, a leaf net of the lane 0 operand clock went
-  # from 29 to 86 ps of slew at SS, and 22 clock pins broke the limit.
+  # Route every signal net again, in the guides of the first route. Routing
+  # only the changed nets and their neighbours stopped twice with DRT-1231:
+  # in run route-4 on a flop's scan-enable pin whose net the repair had not
+  # touched, and in run route-5 on a flop beside none of the 10 new cells,
+  # after which the second attempt stalled at 128 violations for 64 passes.
+  # With no signal wire left, the router computes every pin's access as in
+  # the first detailed route, which ended at 0 violations after 10 passes in
+  # run route-5. The clock nets keep their wires unless the repair changed
+  # them: routed again in run route-6, a leaf net of the lane 0 operand clock
+  # went from 29 to 86 ps of slew at SS, and 22 clock pins broke the limit.
+  # From new global routes everywhere, the wires moved setup at SS from the
+  # repair's +12.2 ps to -37.7 ps and left 25 slew misses in run route-9,
+  # and the second round's router stopped with DRT-0255 on clock nets whose
+  # kept wires lay outside their new guides.
   set rerouted 0
   set clock_nets_kept 0
   foreach net [$block getNets] {
@@ -202,6 +256,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
   pin_access
   global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/eco_congestion.rpt -verbose
+  report_line $report "nets given their first route's guides back: [restore_guides $saved_guides $changed_nets]"
 
   # Same passes as the first detailed route (flow/scripts/route.tcl)
   progress "detailed_route"
