@@ -112,6 +112,68 @@ proc restore_guides {saved changed_nets} {
   return $restored
 }
 
+# Split each signal net whose routed wire, not its driver, takes a load pin
+# within 5% of the slew limit. The resizer times the wires of a routed net
+# from the SPEF but buffers it on its own estimate, so it left such nets as
+# they were: in the trial on run route-9's database, net7875 (a BUFx5 to 21
+# loads over 35 by 52 um, 6.7 kOhm of M2 and M3) read 351 ps at its far
+# loads after the ECO. Each half of the loads, split in x or y across the
+# wider side of their box, gets a buffer at its centre.
+set slew_limit 320.0
+set split_buffer BUFx6f_ASAP7_75t_L
+proc split_slow_nets {report} {
+  global run_dir
+  set_max_transition [expr {0.95 * $::slew_limit}] [current_design]
+  set pins_file $run_dir/reports/eco_slew_pins.rpt
+  report_check_types -max_slew -violators > $pins_file
+  set_max_transition $::slew_limit [current_design]
+  set nets [dict create]
+  foreach line [split [read [set stream [open $pins_file]]] \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+  close $stream
+  set count 0
+  foreach name [dict keys $nets] {
+    set db_net [[ord::get_db_block] findNet $name]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]] > 0} continue
+    set driver [get_pins -quiet -of_objects [dict get $nets $name] -filter "direction==output"]
+    if {[llength $driver] != 1 || [get_property $driver slew_max] > 0.8 * $::slew_limit} continue
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      lappend loads [list [$iterm getName] $x $y]
+    }
+    if {[llength $loads] < 4} continue
+    set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set x [expr {$sum_x / [llength $group] / $microns}]
+      set y [expr {$sum_y / [llength $group] / $microns}]
+      incr count
+      insert_buffer -buffer_cell $::split_buffer -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+        -location [list $x $y] -buffer_name eco_split_$count -net_name eco_split_net_$count
+    }
+    report_line $report "net $name: [llength $loads] loads split in two, [format %.1f [get_property $driver slew_max]] ps at its driver"
+  }
+  return $count
+}
+
 report_routed before $run_dir/eco_before.spef
 
 # The repair is on, and every signal net is routed again after it (below)
@@ -162,6 +224,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     report_line $report "launch registers moved to an earlier clock net: $advanced"
   }
+  report_line $report "round $round, buffers that split nets slowed by their wires: [split_slow_nets $report]"
 
   # Route globally before the repair. With the SPEF read, the resizer times a
   # new buffer's nets from global routes, and without them its buffering
