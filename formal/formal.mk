@@ -1,47 +1,80 @@
 # Proofs of the mutation check's survivors, outside CI
 
 FORMAL_OUT := build/formal
-FORMAL_RTL := formal/clock_gate_box.sv rtl/mac_lane.sv rtl/mac_array.sv rtl/pooler.sv rtl/activation.sv formal/array_unit.sv
-FORMAL_VARY := --vary 'u_lane\.(operand_a|operand_b|product|acc)$$' --vary 'u_mac_array\.partial\[' \
+FORMAL_TASK := $(PYTHON) formal/sby_task.py --record $(FORMAL_OUT)/results.txt
+FORMAL_READ := -j 1 --ignore-timing --blackboxed-module clock_gate
+
+# Survivor 101: MAC array, pooler and activation
+FORMAL_RTL_101 := formal/clock_gate_box.sv rtl/mac_lane.sv rtl/mac_array.sv rtl/pooler.sv rtl/activation.sv formal/array_unit.sv
+FORMAL_VARY_101 := --vary 'u_lane\.(operand_a|operand_b|product|acc)$$' --vary 'u_mac_array\.partial\[' \
   --vary 'u_mac_array\.dot_sum[01]$$' --vary 'u_pooler\.pyr_wdata_l[0-3]$$'
 
-.PHONY: formal-survivors formal-survivor-101 formal-survivor-101-bad formal-survivor-106
+# Survivor 106: sequencer, with the input stage and the correlation path of the array
+FORMAL_RTL_106 := formal/clock_gate_box.sv rtl/sequencer.sv rtl/input_stage.sv rtl/mac_lane.sv rtl/mac_array.sv rtl/pooler.sv
+FORMAL_VARY_106 := --vary 'corr_pixels_done$$'
+
+FORMAL_MITERS_101 := $(addprefix $(FORMAL_OUT)/,survivor_101/miter.il survivor_101_bad/miter.il survivor_101_reach/miter.il)
+FORMAL_MITERS_106 := $(addprefix $(FORMAL_OUT)/,survivor_106/miter.il survivor_106_bad/miter.il survivor_106_reach/miter.il)
+
+.PHONY: formal-survivors formal-survivor-101 formal-survivor-101-bad formal-survivor-101-reach \
+  formal-survivor-106 formal-survivor-106-bad formal-survivor-106-reach
 
 formal-survivors:
 	@status=0; \
-	$(MAKE) formal-survivor-101 || status=1; \
-	$(MAKE) formal-survivor-101-bad || status=1; \
-	$(MAKE) formal-survivor-106 || status=1; \
+	for target in formal-survivor-101 formal-survivor-101-bad formal-survivor-101-reach \
+	  formal-survivor-106 formal-survivor-106-bad formal-survivor-106-reach; do \
+	  $(MAKE) $$target || { echo "formal-survivors: $$target failed"; status=1; }; \
+	done; \
 	echo "formal-survivors: done, status $$status"; \
 	exit $$status
 
-# Build the miter of one mutant: mutant copy, read, clock gates to enables
+# Miter of one mutant and its settings
 $(FORMAL_OUT)/survivor_101/miter.il: MUTANT := 101
 $(FORMAL_OUT)/survivor_101_bad/miter.il: MUTANT := 8
-$(FORMAL_OUT)/survivor_101/miter.il $(FORMAL_OUT)/survivor_101_bad/miter.il: formal/survivor_101.sv formal/mutate.py formal/ungate.py $(FORMAL_RTL)
+$(FORMAL_OUT)/survivor_101_reach/miter.il: MUTANT := 101
+$(FORMAL_OUT)/survivor_101_reach/miter.il: PARAMETERS := -G REACH=1
+$(FORMAL_MITERS_101): TOP := survivor_101
+$(FORMAL_MITERS_101): RTL := $(FORMAL_RTL_101)
+$(FORMAL_MITERS_101): VARY := $(FORMAL_VARY_101)
+
+$(FORMAL_OUT)/survivor_106/miter.il: MUTANT := 106
+$(FORMAL_OUT)/survivor_106_bad/miter.il: MUTANT := 90
+$(FORMAL_OUT)/survivor_106_bad/miter.il: PARAMETERS := -G COUNT_FLIP=0
+$(FORMAL_OUT)/survivor_106_reach/miter.il: MUTANT := 106
+$(FORMAL_OUT)/survivor_106_reach/miter.il: PARAMETERS := -G REACH=1
+$(FORMAL_MITERS_106): TOP := survivor_106
+$(FORMAL_MITERS_106): RTL := $(FORMAL_RTL_106)
+$(FORMAL_MITERS_106): VARY := $(FORMAL_VARY_106)
+
+# Build a miter: mutant copy, read, clock gates to enables, registers paired
+$(FORMAL_MITERS_101): formal/survivor_101.sv $(FORMAL_RTL_101)
+$(FORMAL_MITERS_106): formal/survivor_106.sv $(FORMAL_RTL_106)
+$(FORMAL_MITERS_101) $(FORMAL_MITERS_106): formal/mutate.py formal/ungate.py formal/formal.mk
 	@mkdir -p $(@D)
+	@rm -f $@
 	@echo "formal: mutant $(MUTANT) copy"
 	$(PYTHON) formal/mutate.py $(MUTANT) $(@D)/mutant.sv
-	@echo "formal: reading the miter of mutant $(MUTANT)"
-	yosys -q -l $(@D)/read.log -p 'read_slang --top survivor_101 -j 1 --ignore-timing --blackboxed-module clock_gate $(FORMAL_RTL) $(@D)/mutant.sv formal/survivor_101.sv; proc; opt_clean; memory -nomap; memory_map; opt_clean; write_rtlil $(@D)/read.il'
-	$(PYTHON) formal/ungate.py $(@D)/read.il $@ --pair original mutant $(FORMAL_VARY) | tee $(@D)/ungate.log
+	@echo "formal: reading $(TOP) with mutant $(MUTANT) $(PARAMETERS)"
+	yosys -q -l $(@D)/read.log -p 'read_slang --top $(TOP) $(PARAMETERS) $(FORMAL_READ) $(RTL) $(@D)/mutant.sv formal/$(TOP).sv; proc; opt_clean; memory -nomap; memory_map; opt_clean; write_rtlil $(@D)/read.il'
+	set -o pipefail; $(PYTHON) formal/ungate.py $(@D)/read.il $@ --pair original mutant $(VARY) --share '$$mul' | tee $(@D)/ungate.log
 
-# The proof passes only as PROVED: base case and induction both pass
+# Proofs pass only as PASS of both base case and induction
 formal-survivor-101: $(FORMAL_OUT)/survivor_101/miter.il
-	@echo "formal: survivor 101 proof, k-induction at depth 2, one thread"
-	sby -f -j 1 -d $(FORMAL_OUT)/survivor_101/proof formal/survivor_101.sby proof | tee $(FORMAL_OUT)/survivor_101/proof.log
-	@grep -q '^PASS' $(FORMAL_OUT)/survivor_101/proof/status && echo "formal: survivor 101 PROVED" \
-	  || { echo "formal: survivor 101 NOT PROVED"; exit 1; }
+	$(FORMAL_TASK) --name "survivor 101 proof" --expect PASS formal/survivor_101.sby proof $(FORMAL_OUT)/survivor_101/proof
 
-# A caught mutant must give a counterexample in the base case
+formal-survivor-106: $(FORMAL_OUT)/survivor_106/miter.il
+	$(FORMAL_TASK) --name "survivor 106 proof" --expect PASS formal/survivor_106.sby proof $(FORMAL_OUT)/survivor_106/proof
+
+# A mutant that the bench catches must fail with a trace from reset
 formal-survivor-101-bad: $(FORMAL_OUT)/survivor_101_bad/miter.il
-	@echo "formal: survivor 101 proof on caught mutant 8, expected to fail"
-	-sby -f -j 1 -d $(FORMAL_OUT)/survivor_101_bad/proof formal/survivor_101.sby bad | tee $(FORMAL_OUT)/survivor_101_bad/proof.log
-	@grep -q '^FAIL' $(FORMAL_OUT)/survivor_101_bad/proof/status \
-	  && grep -q 'returned FAIL for basecase' $(FORMAL_OUT)/survivor_101_bad/proof.log \
-	  && echo "formal: mutant 8 rejected with a counterexample" \
-	  || { echo "formal: mutant 8 was not rejected"; exit 1; }
+	$(FORMAL_TASK) --name "survivor 101 miter on mutant 8" --expect FAIL formal/survivor_101.sby bad $(FORMAL_OUT)/survivor_101_bad/bad
 
-# No proof of survivor 106 exists yet, so this step fails
-formal-survivor-106:
-	@echo "formal: survivor 106 has no proof yet"; exit 1
+formal-survivor-106-bad: $(FORMAL_OUT)/survivor_106_bad/miter.il
+	$(FORMAL_TASK) --name "survivor 106 miter on mutant 90" --expect FAIL formal/survivor_106.sby bad $(FORMAL_OUT)/survivor_106_bad/bad
+
+# The assumptions must leave the events the proofs are about reachable
+formal-survivor-101-reach: $(FORMAL_OUT)/survivor_101_reach/miter.il
+	$(FORMAL_TASK) --name "survivor 101 reach" --expect FAIL formal/survivor_101.sby reach $(FORMAL_OUT)/survivor_101_reach/reach
+
+formal-survivor-106-reach: $(FORMAL_OUT)/survivor_106_reach/miter.il
+	$(FORMAL_TASK) --name "survivor 106 reach" --expect FAIL formal/survivor_106.sby reach $(FORMAL_OUT)/survivor_106_reach/reach

@@ -1,7 +1,8 @@
 // Survivor 101 miter
 
 module survivor_101 #(
-  parameter int MIN_RESET = 17
+  parameter int MIN_RESET = 17,
+  parameter bit REACH = 1'b0
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -123,7 +124,7 @@ module survivor_101 #(
   end
 
   // First MAC beat after a reset, which the sequencer marks as the first
-  // of its pass (proved by sequencer_first)
+  // of its pass. The survivor 106 miter proves this of the sequencer.
   logic mac_beat;
   logic mac_seen = 1'b0;
 
@@ -289,6 +290,34 @@ module survivor_101 #(
     end
     if (pooler_we[0][14]) begin
       assert (pyr_wdata_l3[0] == pyr_wdata_l3[1]);
+    end
+  end
+
+  // Events the assumptions must still allow. The reach task reads the
+  // miter with REACH set and expects this assertion to fail once all of
+  // them have happened after a reset.
+  if (REACH) begin : g_reach
+    logic [4:0] event_now;
+    logic [4:0] event_seen = 5'd0;
+
+    assign event_now = {
+      original.u_mac_array.g_lane[0].u_lane.operand_a != mutant.u_mac_array.g_lane[0].u_lane.operand_a,
+      acc_valid[0],
+      rh_valid[0],
+      |pooler_we[0][7:0],
+      disparity_valid[0]
+    };
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        event_seen <= 5'd0;
+      end else begin
+        event_seen <= event_seen | event_now;
+      end
+    end
+
+    always_comb begin
+      reached: assert (event_seen != 5'b11111);
     end
   end
 

@@ -32,6 +32,11 @@ def read_cells(lines):
     return cells
 
 
+def share_key(cell, mutant, original):
+    inputs = tuple(cell["ports"][port][0].replace(mutant, original) for port in ("\\A", "\\B"))
+    return (cell["kind"], tuple(sorted(cell["params"].items())), inputs)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Replace clock gates by enables in an RTLIL miter")
     parser.add_argument("input")
@@ -40,6 +45,8 @@ def main():
                         help="instance prefixes whose registers correspond")
     parser.add_argument("--vary", action="append", default=[],
                         help="regular expression of register names that may differ")
+    parser.add_argument("--share", action="append", default=[],
+                        help="cell type whose mutant copy takes its twin's output when their inputs are equal")
     args = parser.parse_args()
 
     lines = open(args.input).read().split("\n")
@@ -116,6 +123,7 @@ def main():
         merged = 0
         kept = 0
         unpaired = []
+        shared_total = 0
         added += ["  wire width 1 \\correspond.initstate",
                   "  cell $initstate \\correspond.initstate_cell",
                   "    connect \\Y \\correspond.initstate", "  end"]
@@ -182,6 +190,50 @@ def main():
         unused = [pattern for pattern in args.vary if pattern not in used]
         if unused:
             sys.exit(f"ungate: --vary matches no register: {unused}")
+
+        # Share the output of a cell with its twin while both read equal
+        # inputs. This leaves the value unchanged, since both cells compute
+        # the same function, but it spares the solver from proving two copies
+        # of a multiplier equal bit by bit.
+        for kind in args.share:
+            twins = {}
+            for cell in cells:
+                if cell["kind"] == kind and original in " ".join(signal for signal, _ in cell["ports"].values()):
+                    twins[share_key(cell, mutant, original)] = cell
+            shared = 0
+            for cell in cells:
+                if cell["kind"] != kind or mutant not in cell["ports"]["\\A"][0] + cell["ports"]["\\B"][0]:
+                    continue
+                twin = twins.get(share_key(cell, mutant, original))
+                if twin is None:
+                    print(f"ungate: {kind} {cell['name']} has no twin with the same inputs, left as it is")
+                    continue
+                number = shared_total
+                shared_total += 1
+                width = cell["params"]["\\Y_WIDTH"]
+                output, output_line = cell["ports"]["\\Y"]
+                twin_output = twin["ports"]["\\Y"][0]
+                own = f"\\share.own_{number}"
+                edits[output_line] = f"    connect \\Y {own}"
+                added.append(f"  wire width {width} {own}")
+                same_a = equal(cell["ports"]["\\A"][0], twin["ports"]["\\A"][0], cell["params"]["\\A_WIDTH"], f"share_a_{number}")
+                same_b = equal(cell["ports"]["\\B"][0], twin["ports"]["\\B"][0], cell["params"]["\\B_WIDTH"], f"share_b_{number}")
+                same = f"\\share.same_{number}"
+                added.extend([
+                    f"  wire width 1 {same}",
+                    f"  cell $and \\share.and_{number}",
+                    "    parameter \\A_SIGNED 0", "    parameter \\A_WIDTH 1",
+                    "    parameter \\B_SIGNED 0", "    parameter \\B_WIDTH 1", "    parameter \\Y_WIDTH 1",
+                    f"    connect \\A {same_a}", f"    connect \\B {same_b}", f"    connect \\Y {same}",
+                    "  end",
+                    f"  cell $mux \\share.select_{number}",
+                    f"    parameter \\WIDTH {width}",
+                    f"    connect \\A {own}", f"    connect \\B {twin_output}",
+                    f"    connect \\S {same}", f"    connect \\Y {output}",
+                    "  end",
+                ])
+                shared += 1
+            print(f"ungate: {shared} {kind} cells of {args.pair[1]} share their twin's output on equal inputs")
 
     # Write the miter with the new cells at the end of the top module
     first = min(cell["start"] for cell in cells if cell["kind"] == GATE_TYPE)
