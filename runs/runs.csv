@@ -24,3 +24,4 @@ tree-1b,3039369 (clusters 20 and 20 um),clock tree,-6.7,-43.7,6.3,,,,"route-8's 
 eco-1,3039369,ECO,7.9,0.0,9.0,,0,,"ECO on route-8's routed database: 5% slew margin, constraints on the routed wires; 8 hold buffers, 0 router violations, 0 slew misses; one round"
 route-9,3edc0b2,ECO (stopped),-37.7,-90.6,-0.3,0,0,,"clean clone; tree as tree-1a; ECO round 1 on new global routes: +12.2 ps repaired, -37.7 ps and 25 slew misses on the new wires; round 2 stopped with DRT-0255 on kept clock wires; no sign-off"
 eco-2,b38f3a0,ECO,-18.9,-18.9,4.3,,0,,"ECO with the first route's guides on route-9's routed database: round 1 setup -18.9 ps (route-9: -37.7), 18 slew misses all on net7875 (6.7 kOhm on M2 and M3); round 2 in the same session stopped by hand at 96,730 router violations"
+route-10,b38f3a0,sign-off,14.5,0.0,9.3,0,0,,"clean clone; ECO keeps the first route's guides: one round, 102 hold buffers, 0 router violations; signoff: clock slew 45.2 ps at TT, port skew 14.3 ps at SS, slew 300.3 ps; FAIL equiv and rtl on u_activation.sum[1][8], moved off its gated clock by the useful-skew step; IR 1.38%/1.32%, 87.8 mW"
