@@ -28,7 +28,9 @@ proc advance_launch_clocks {report {min_paths 4} {reach_um 40.0}} {
 
   # Candidate nets: the outputs of the ungated core_clk tree with their arrivals
   set candidates {}
+  set ungated [dict create core_clk 1]
   foreach output [tree_outputs [$block findNet core_clk]] {
+    dict set ungated [[$output getNet] getName] 1
     lassign [$output getAvgXY] found x y
     set pin [pin_named "[[$output getInst] getName]/Y"]
     lappend candidates [list [$output getNet] $x $y [clock_arrival $pin ss] [clock_arrival $pin ff]]
@@ -40,6 +42,15 @@ proc advance_launch_clocks {report {min_paths 4} {reach_um 40.0}} {
     set inst [dict get $entry inst]
     if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
     set clock_pin [$inst findITerm CLK]
+
+    # Leave a register behind a clock gate on its own clock. On the ungated
+    # tree it would load in every cycle: in run route-10 the move of
+    # u_activation.sum[1][8] off its gated clock broke the RTL comparison.
+    if {![dict exists $ungated [[$clock_pin getNet] getName]]} {
+      report_line $report [format "useful skew: %s launches %d failing paths (worst %.1f ps): gated clock, left" \
+        $name [dict get $entry count] [dict get $entry worst]]
+      continue
+    }
     set pin [pin_named "$name/CLK"]
     set arrival_ss [clock_arrival $pin ss]
     set arrival_ff [clock_arrival $pin ff]
