@@ -6,7 +6,7 @@ Abeam-DUE is delivered as one flat hard block, ``abeam_due``, for the SoC's seve
 Placement on the SoC grid
 -------------------------
 
-The block takes its supply from the SoC's M7 grid at feed points on a 40 um pitch in both directions. Its own M7 straps run the full height of the block in bundles of seven straps of 0.544 um, 1.28 um apart, one bundle at each feed column. The VDD bundles extend west of their feed and the VSS bundles east, which leaves x = 90 to 110 um free for the weight rows on M7. Each feed point lies on the outermost strap of its bundle, in um from the block's origin (run route-8):
+The block takes its supply from the SoC's M7 grid at feed points on a 40 um pitch in both directions. Its own M7 straps run the full height of the block in bundles of seven straps of 0.544 um, 1.28 um apart, one bundle at each feed column. The VDD bundles extend west of their feed and the VSS bundles east, which leaves x = 90 to 110 um free for the weight rows on M7. Each feed point lies on the outermost strap of its bundle, in um from the block's origin (run route-11):
 
 ====== ============================ ====================================== ===============
 Rail   Feed points                  Strap centres of a bundle              Points
@@ -22,7 +22,7 @@ Place the block so that every feed point lands on a feed of the SoC's grid of th
 Pins
 ----
 
-Every signal pin sits on the block's edge. The order and layers below are those of the final DEF of run route-8, and the exact shapes are in the LEF abstract.
+Every signal pin sits on the block's edge. The order and layers below are those of the final DEF of run route-11, and the exact shapes are in the LEF abstract.
 
 ====== ================= ====== ======================================================================
 Edge   Position          Layer  Pins, in order along the edge
@@ -50,21 +50,21 @@ The abstract obstructs M1 to M7 and the threshold-voltage implant layers over th
 Clocks
 ------
 
-``core_clk`` runs at 1.06 GHz (0.943 ns) and ``apb_clk`` at 100 MHz. The two are asynchronous, and the block makes its own crossings. The port registers see the clocks as follows in the sign-off run of run route-8, which counts the BUFx4 driver that the constraints put on every input:
+``core_clk`` runs at 1.06 GHz (0.943 ns) and ``apb_clk`` at 100 MHz. The two are asynchronous, and the block makes its own crossings. The port registers see the clocks as follows in the sign-off run of run route-11, which counts the BUFx4 driver that the constraints put on every input:
 
 ============ ======= ================================= ===================== ==============
 Clock        Corner  Mean arrival at port registers    Skew at port          Skew limit
                                                        registers
 ============ ======= ================================= ===================== ==============
-core_clk     SS      385.9 ps                          59.1 ps               47.2 ps
-core_clk     TT      286.3 ps                          53.3 ps               47.2 ps
-core_clk     FF      230.2 ps                          50.3 ps               47.2 ps
-apb_clk      SS      73.1 ps                           0.9 ps                500 ps
-apb_clk      TT      53.5 ps                           0.9 ps                500 ps
-apb_clk      FF      42.1 ps                           0.9 ps                500 ps
+core_clk     SS      389.2 ps                          14.5 ps               47.2 ps
+core_clk     TT      289.5 ps                          14.5 ps               47.2 ps
+core_clk     FF      233.4 ps                          15.6 ps               47.2 ps
+apb_clk      SS      73.1 ps                           1.1 ps                500 ps
+apb_clk      TT      53.6 ps                           1.1 ps                500 ps
+apb_clk      FF      42.2 ps                           1.1 ps                500 ps
 ============ ======= ================================= ===================== ==============
 
-The skew of ``core_clk`` at the port registers is over its limit because of one register, ``u_mac_array.weight_stage[50]``, which ends scan chain 0 and so drives ``scan_out[0]``. Its clock comes through a clock gate and arrives 59 ps after the mean at SS. ``scan_out`` carries no functional data, but the figure stands open in sign-off. Across all registers the skew is 117.5 ps, and the worst clock slew is 84.7 ps at TT against a limit of 60 ps, on one leaf net inside the MAC array (run route-8). The timing models carry the insertion without the port driver, as the earliest and latest clock-tree path over rise and fall. From run route-8 they give ``core_clk`` 287.8 to 438.4 ps at SS and 170.7 to 283.9 ps at FF, and ``apb_clk`` 52.1 to 63.4 ps at SS and 31.5 to 35.0 ps at FF. Balance the SoC's tree to these figures.
+Each scan chain ends on a register whose clock arrives near the mean, since the last flop of a chain counts as the register of its ``scan_out`` port. Across all registers the skew is 107.9 ps, and the worst clock slew is 48.9 ps at TT against a limit of 60 ps (run route-11). The timing models carry the insertion without the port driver, as the earliest and latest clock-tree path over rise and fall. From run route-11 they give ``core_clk`` 298.3 to 450.1 ps at SS and 181.1 to 312.9 ps at FF, and ``apb_clk`` 52.9 to 65.3 ps at SS and 32.5 to 37.2 ps at FF. Balance the SoC's tree to these figures.
 
 Resets
 ------
@@ -97,7 +97,7 @@ Every input is taken to be driven by a BUFx4 cell, and every output to drive 4 f
 Test
 ----
 
-In functional mode ``scan_en`` must be held at 0. In scan shift both clocks run at 100 MHz, ``scan_en`` is 1 and both resets are held inactive. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it, and no chain crosses a clock domain. The chains of run route-8 are listed below. A full load takes 1,068 shift cycles, 10.68 us at 100 MHz. The scan flops have an inverting output only, so a chain with an odd number of inversions returns its pattern inverted at ``scan_out``.
+In functional mode ``scan_en`` must be held at 0. In scan shift both clocks run at 100 MHz, ``scan_en`` is 1 and both resets are held inactive. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it, and no chain crosses a clock domain. The chains of run route-11 are listed below. A full load takes 1,068 shift cycles, 10.68 us at 100 MHz. The scan flops have an inverting output only, so a chain with an odd number of inversions returns its pattern inverted at ``scan_out``.
 
 ====== ========== ======= =========================
 Chain  Clock      Flops   Pattern at ``scan_out``
@@ -117,25 +117,25 @@ The clock-tree stage orders each chain again by leaf clock net and writes the fi
 Power
 -----
 
-The block has one supply, VDD and VSS, at 0.7 V typical. Its own static drop limit is 2.5% of the supply (17.5 mV) on each rail at the sustained workload, and the drop of the SoC's grid down to the feed points comes on top of it. Sign-off took the power of the sustained workload (``test=workload``, mode ``func``, TT) and fed each rail ideally at its feed points, 42 for VDD and 36 for VSS. Both tables are estimates from run route-8.
+The block has one supply, VDD and VSS, at 0.7 V typical. Its own static drop limit is 2.5% of the supply (17.5 mV) on each rail at the sustained workload, and the drop of the SoC's grid down to the feed points comes on top of it. Sign-off took the power of the sustained workload (``test=workload``, mode ``func``, TT) and fed each rail ideally at its feed points, 42 for VDD and 36 for VSS. Both tables are estimates from run route-11.
 
 ============ =========
 Group        Power
 ============ =========
 SRAMs        60.8 mW
-Clock tree   8.9 mW
+Clock tree   8.8 mW
 Registers    8.8 mW
 Logic        9.5 mW
-Total        87.9 mW
+Total        87.8 mW
 ============ =========
 
-Of the total, 3.1 mW is leakage at TT, and the average supply current is about 126 mA (run route-8, estimates).
+Of the total, 3.1 mW is leakage at TT, and the average supply current is about 125 mA (run route-11, estimates).
 
 ====== ======= ======== =============================================== =========
 Rail   Drop    Drop     Peak                                            Limit
 ====== ======= ======== =============================================== =========
-VDD    1.38%   9.67 mV  ``clkbuf_5_30__f_core_clk_regs`` (181.3, 101.3) 2.5%
-VSS    1.33%   9.30 mV  ``u_pyramid_3.u_macro_clock_tap_1`` (140.6,     2.5%
+VDD    1.38%   9.64 mV  ``clkbuf_5_30__f_core_clk_regs`` (181.3, 101.3) 2.5%
+VSS    1.32%   9.26 mV  ``u_pyramid_3.u_macro_clock_tap_1`` (140.6,     2.5%
                         107.5)
 ====== ======= ======== =============================================== =========
 
@@ -170,17 +170,9 @@ Each view names in its first line the commit that packed it and the run that mad
 Building the technology and the views
 -------------------------------------
 
-The technology LEF is derived from the kit's by the flow's technology script, which removes M8, M9, V7, V8, V9 and Pad and every via that touches them. ``make flow-tech`` writes it into the run-time platform under ``build/flow/platform/asap7/lef/``. ``make signoff`` builds every result from the checkout and signs it off, and ``make handoff HANDOFF_RUN=NAME`` then packs the views, with NAME the run that made the results (for example ``route-8``). The hand-off reads ``build/route/`` and ``build/signoff/abeam_due/`` and rebuilds neither. It fails unless sign-off judged exactly the final database, the GDS and the two SDC files that it packs, unless the technology script gives the technology LEF that sign-off read, and unless the parasitics were extracted from that database. It then checks the views as you will read them: the LEF, both timing models and both netlists must have the same ports, directions and bus widths, and neither the LEF nor the GDS may hold a shape on M8, M9, V7, V8, V9 or Pad. The MANIFEST is written only when that check passes. ``make check-views-bad`` shows the check failing on a bad set of views.
+The technology LEF is derived from the kit's by the flow's technology script, which removes M8, M9, V7, V8, V9 and Pad and every via that touches them. ``make flow-tech`` writes it into the run-time platform under ``build/flow/platform/asap7/lef/``. ``make signoff`` builds every result from the checkout and signs it off, and ``make handoff HANDOFF_RUN=NAME`` then packs the views, with NAME the run that made the results (for example ``route-11``). The hand-off reads ``build/route/`` and ``build/signoff/abeam_due/`` and rebuilds neither. It fails unless sign-off judged exactly the final database, the GDS and the two SDC files that it packs, unless the technology script gives the technology LEF that sign-off read, and unless the parasitics were extracted from that database. It then checks the views as you will read them: the LEF, both timing models and both netlists must have the same ports, directions and bus widths, and neither the LEF nor the GDS may hold a shape on M8, M9, V7, V8, V9 or Pad. The MANIFEST is written only when that check passes. ``make check-views-bad`` shows the check failing on a bad set of views.
 
-What is not signed off
-----------------------
+Sign-off status
+---------------
 
-The block is not signed off. The sign-off run of run route-8 ended with 26 checks passed, clocks and electrical open on their pending rows, and record failed only because the recorded figures of run route-4 were out of date (renewed in the same results by a run with ``--record``). These items stand open:
-
-* Clock slew: 84.7 ps at TT against 60 ps on 22 clock pins, all on one leaf net of the MAC array's operand clock, whose wire is too long for its load.
-* Port skew of ``core_clk``: 59.1 ps at SS against 47.2 ps, on the register that ends scan chain 0 and drives ``scan_out[0]``.
-* Slew: one pin at 328.6 ps against 320 ps at SS, on a net from a staging register of the MAC array.
-* Run route-8 was started on one commit, and the ECO script of a later commit was checked out before the ECO stage. The stages before the ECO do not read that file.
-* Every SRAM figure, in timing, power and drop, rests on the macros' typical-only Liberty.
-
-Setup and hold pass at every corner in both modes (setup +11.6 ps at SS, hold +6.1 ps at FF), and the static drop, the rule check, LVS and the comparison with the RTL pass.
+Release 1.0 is signed off. Its results come from run route-11, a clean run of commit 8de9e17, and ``signoff run --release`` on them ended ``SIGNOFF PASS`` with 29 checks passed and nothing pending. Setup passes at every corner in both modes (+12.2 ps at SS) and so does hold (+9.2 ps at FF). The static drop, the rule check, LVS, DRC on the sampled windows and the comparison with the RTL pass as well. Every SRAM figure, in timing, power and drop, rests on the macros' typical-only Liberty, so these figures are estimates.

@@ -247,6 +247,8 @@ The second target is met by the order of the chains, not by the tree. After the 
 
 The last flop of a chain is the register of its ``scan_out`` port, and the port registers are measured against the mean clock arrival at all registers of their clock. Each ``core_clk`` chain therefore ends on the register nearest its ``scan_out`` pin among the ungated registers whose arrival at SS lies within 10 ps of the mean, or else among all its registers within 5 ps. Ungated registers are preferred because their arrival follows the mean at every corner. Chain 0 runs through the MAC array, which holds only two ungated registers, so it ends on a gated lane register. The first flop of each chain stays as stitched.
 
+On the final wires of run route-11 the worst register clock pin read 48.9 ps at TT in sign-off, on ``u_sequencer.capture_pixel[1]``, which hangs directly on an upper tree net. The worst leaf net in the own report was ``clknet_leaf_43_u_mac_array.dot_clk`` at 43.2 ps at TT. The port registers of ``core_clk`` arrived within 14.5 ps of the mean at SS and TT and 15.6 ps at FF, and chain 0 ended 3.2 ps after the mean at SS.
+
 ``make route-clocks`` writes the slew at every register clock pin, with the worst leaf nets, and the arrival of every port register against the mean, at SS, TT and FF, once after the tree on placement estimates and once on the final wires (``build/route/reports/clock_*.rpt``).
 
 Floorplan
@@ -323,25 +325,25 @@ At sign-off of run route-8 the sustained workload drew 87.9 mW, and the drop was
 Known risks
 -----------
 
-The requirements name five risks. The table gives the structure that closes each one and its figure from the final database of run route-8, at SS in ``func`` with parasitics extracted from that database (``make route-risks``). SRAM paths rest on the macros' typical-only Liberty with a 10% derate, so their figures are estimates.
+The requirements name five risks. The table gives the structure that closes each one and its figure from the final database of run route-11, at SS in ``func`` with parasitics extracted from that database (``make route-risks``). SRAM paths rest on the macros' typical-only Liberty with a 10% derate, so their figures are estimates.
 
 ===================================== ================================================ =================================
-Risk                                  Structure                                        Figure, run route-8
+Risk                                  Structure                                        Figure, run route-11
 ===================================== ================================================ =================================
-Lookup read in one cycle              The pyramid banks stand in four columns around   Slack +164.9 ps, bank 0 to the
+Lookup read in one cycle              The pyramid banks stand in four columns around   Slack +161.6 ps, bank 3 to the
                                       two channels that hold the select and clamp      window register: 239.8 ps derated
-                                      logic, and each bank's read data go straight to  access, then 413.2 ps of select
+                                      logic, and each bank's read data go straight to  access, then 411.7 ps of select
                                       the window register                              and clamp
-Weight word fanout                    The 256-bit row is registered once beside the    Slack +345.1 ps SRAM to staging
-                                      weight banks (``weight_stage``), and each lane   register and +518.0 ps staging
+Weight word fanout                    The 256-bit row is registered once beside the    Slack +380.4 ps SRAM to staging
+                                      weight banks (``weight_stage``), and each lane   register and +551.6 ps staging
                                       reads only its own byte of that register         register to lane; largest fanout
                                                                                        of a staging bit 2
-Buses against the straps on M6, M7    The straps take 35% of M6 and 25% of M7 (Power   Signals used 13.95% of the M6 and
-                                      grid), and the M7 bundles leave x = 90 to 110 um 3.77% of the M7 tracks left at
+Buses against the straps on M6, M7    The straps take 35% of M6 and 25% of M7 (Power   Signals used 14.00% of the M6 and
+                                      grid), and the M7 bundles leave x = 90 to 110 um 3.68% of the M7 tracks left at
                                       to the weight rows                               global route, with no overflow
-Feature port time inside the block    ``feat_valid`` reaches the ready register        178.8 ps from the pin to the
-                                      through the port buffer and four gates, and      register, slack +28.7 ps;
-                                      ``feat_ready`` leaves its register through the   ``feat_ready`` slack +67.4 ps
+Feature port time inside the block    ``feat_valid`` reaches the ready register        178.6 ps from the pin to the
+                                      through the port buffer and four gates, and      register, slack +48.0 ps;
+                                      ``feat_ready`` leaves its register through the   ``feat_ready`` slack +31.5 ps
                                       port buffer
 Lookup latency                        Request register, bank read, window register     3 cycles, against the six that
                                                                                        the sequencer can hide
