@@ -26,3 +26,4 @@ route-9,3edc0b2,ECO (stopped),-37.7,-90.6,-0.3,0,0,,"clean clone; tree as tree-1
 eco-2,b38f3a0,ECO,-18.9,-18.9,4.3,,0,,"ECO with the first route's guides on route-9's routed database: round 1 setup -18.9 ps (route-9: -37.7), 18 slew misses all on net7875 (6.7 kOhm on M2 and M3); round 2 in the same session stopped by hand at 96,730 router violations"
 route-10,b38f3a0,sign-off,14.5,0.0,9.3,0,0,,"clean clone; ECO keeps the first route's guides: one round, 102 hold buffers, 0 router violations; signoff: clock slew 45.2 ps at TT, port skew 14.3 ps at SS, slew 300.3 ps; FAIL equiv and rtl on u_activation.sum[1][8], moved off its gated clock by the useful-skew step; IR 1.38%/1.32%, 87.8 mW"
 route-11,8de9e17 (release on 1443193),sign-off,12.2,0.0,9.2,0,0,8971,"release 1.0: clean clone; ECO one round, 6 hold buffers, 0 router violations; signoff --release: SIGNOFF PASS, 29 passed; clock slew 48.9 ps at TT, port skew 14.5 ps at SS, slew 297.5 ps; IR 1.38%/1.32%, 87.8 mW; hand-off views checked"
+ci-8,0bde750,place,,,,,,,"clean clone, bash .ci/run with an empty HOME: 9 passed, 0 failed in 9 min 6 s"

@@ -69,7 +69,7 @@ The two mutants that survive the mutation check leave every output port unchange
 * The bench runs at 32 lanes only.
 * The worst clock pin is `u_sequencer.capture_pixel[1]`, which hangs directly on an upper tree net 102 um from its buffer: 48.9 ps at TT, 11 ps below the limit.
 
-CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. Its last run is named in `runs/runs.csv` (rows `ci-N`).
+CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. Its last run, from a clean clone of commit 0bde750 with an empty HOME, passed all 9 steps in 9 min 6 s (`runs/runs.csv`, row ci-8). The later commits change only the README and the run table.
 
 ## Hand-off views
 
