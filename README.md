@@ -8,7 +8,7 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 
 ## Release 1.0
 
-Release 1.0 is signed off. It comes from run route-11 (`runs/route-11.rst`): `make signoff` on a clean checkout of commit 8de9e17 with an empty build folder, then `make route-risks` and `make handoff HANDOFF_RUN=route-11` on the same results. That sign-off run passed every check except the two rows of `signoff/pending`, under which nothing failed any more. Commit 1443193 removed them and changes no file that the flow or sign-off reads for the design. `signoff run signoff/abeam_due.toml --release` then ran on the same build from a checkout of commit 1443193 and ended `SIGNOFF PASS abeam_due: 29 passed` (`runs/route-11-signoff.txt`). The tag `v1.0` marks commit 1443193, and `signoff/pending` is empty.
+Release 1.0 is signed off. It comes from run route-11 (`runs/route-11.rst`): `make signoff` on a clean checkout of commit 8de9e17 with an empty build folder, then `make route-risks` and `make handoff HANDOFF_RUN=route-11` on the same results. That sign-off run passed every check except the two rows of `signoff/pending`, under which nothing failed any more. Commit 1443193 removed them. Between the two commits only the pending list, the run records, the formal proofs (`formal/`) and the bench notes (`tb/README.rst`) changed, none of which the flow reads. `signoff run signoff/abeam_due.toml --release` then ran on the same build from a checkout of commit 1443193 and ended `SIGNOFF PASS abeam_due: 29 passed` (`runs/route-11-signoff.txt`). The tag `v1.0` marks commit 1443193, and `signoff/pending` is empty.
 
 ## Targets and results
 
