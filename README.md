@@ -58,7 +58,7 @@ The flow's own final report now agrees with sign-off, because it sets the via re
 
 ## Verification
 
-The two mutants that survive the mutation check leave every output port unchanged, so no bench run can catch them. `make formal-survivors` (outside CI) proves with SymbiYosys that each changed design has the same unit outputs as the original, under the assumptions listed in `tb/README.rst`: `u_mac_array.stage_valid` stuck at 1 for `mac_array`, `pooler` and `activation` (k-induction, 89 s), and bit 8 of the `corr_pixels_done` increment inverted for `sequencer` with the input stage, MAC array and pooler (6 s). Each proof fails from reset on a mutant that the bench catches. Neither proof covers scan mode, and no run checks the whole chip. These figures come from one run of the target on commit aadacc8.
+The two mutants that survive the mutation check leave every output port unchanged, so no bench run can catch them. `make formal-survivors` (outside CI) proves with SymbiYosys that each changed design has the same unit outputs as the original, under the assumptions listed in `tb/README.rst`: `u_mac_array.stage_valid` stuck at 1 for `mac_array`, `pooler` and `activation` (k-induction, 89 s), and bit 8 of the `corr_pixels_done` increment inverted for `sequencer` with the input stage, MAC array and pooler (6 s). Each proof fails from reset on a mutant that the bench catches. Neither proof covers scan mode, and no run checks the whole chip. These figures come from one run of the target on commit aadacc8. A second run, from a clean clone of commit 19e4f4f on 24 December at 19:05 UTC, ended with status 0 as well (101 proved in 62 s, 106 in 5 s, and every expected failure seen).
 
 ## Open weaknesses
 
