@@ -17,6 +17,7 @@ CHECK_NETLIST ?= $(or $(FINAL_NETLIST),$(SYNTH_NETLIST),$(CHECKS_ROOT)/build/flo
 CHECK_GDS ?= $(or $(FINAL_GDS),$(CHECKS_ROOT)/build/flow/abeam_due.gds)
 CHECK_SCAN_NETLIST ?= $(or $(FINAL_NETLIST),$(CHECKS_ROOT)/build/flow/final.v)
 CHECK_SCAN_CHAINS ?= $(or $(SCAN_CHAINS),$(CHECKS_ROOT)/build/flow/scan_chains.txt)
+FOUR_STATE_DESIGN ?= $(CHECKS_ROOT)/design.json
 
 .PHONY: checks checks-bad checks-selftest
 .PHONY: check-four-state check-gds-layers check-slvt-share check-outline check-scan-shift check-scan-shift-sample
@@ -45,7 +46,8 @@ endef
 
 # Four-state simulation of the RTL
 check-four-state:
-	$(call run_check,four_state,$(CHECKS_PYTHON) $(CHECKS_DIR)/four_state.py --out $(CHECKS_BUILD)/four_state)
+	$(call run_check,four_state,$(CHECKS_PYTHON) $(CHECKS_DIR)/four_state.py --design $(FOUR_STATE_DESIGN) \
+	  --out $(CHECKS_BUILD)/four_state)
 
 check-four-state-bad:
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/bad_inputs.py stale-ready $(CHECKS_BAD)/four_state
@@ -105,10 +107,19 @@ VIEWS_CASES := $(CHECKS_ROOT)/tests/cases/views
 views_check = $(KLAYOUT_PYTHON) $(CHECKS_DIR)/views.py --lef $(1)/abeam_due.lef --liberty $(2) \
   --netlist $(1)/abeam_due.v --pg-netlist $(1)/abeam_due_pg.v --gds $(3)
 
+# An ECO's views are also held to the frozen design's pins
+CHECK_FROZEN_LEF ?=
 check-views:
 	$(call run_check,views,$(call views_check,$(CHECK_VIEWS_DIR),$(CHECK_VIEWS_DIR)/abeam_due_ss.lib \
-	  $(CHECK_VIEWS_DIR)/abeam_due_ff.lib,$(CHECK_VIEWS_DIR)/abeam_due.gds))
+	  $(CHECK_VIEWS_DIR)/abeam_due_ff.lib,$(CHECK_VIEWS_DIR)/abeam_due.gds) \
+	  $(if $(CHECK_FROZEN_LEF),--frozen-lef $(CHECK_FROZEN_LEF)))
 
 check-views-bad:
 	$(KLAYOUT_PYTHON) $(CHECKS_DIR)/bad_inputs.py gds-on-m8 $(CHECKS_BAD)/views/abeam_due.gds
 	$(call expect_failure,views,$(call views_check,$(VIEWS_CASES),$(VIEWS_CASES)/abeam_due.lib,$(CHECKS_BAD)/views/abeam_due.gds),ports differ.*above M7)
+	@mv $(CHECKS_BAD)/views.log $(CHECKS_BAD)/views_ports.log
+	@mkdir -p $(CHECKS_BAD)/views_frozen
+	sed '0,/RECT  1 0.5 1.544 4/s//RECT  1 0.5 1.544 4.5/' $(VIEWS_CASES)/abeam_due.lef > $(CHECKS_BAD)/views_frozen/frozen.lef
+	cmp -s $(VIEWS_CASES)/abeam_due.lef $(CHECKS_BAD)/views_frozen/frozen.lef && { echo "checks: the moved pin was not written"; exit 1; } || true
+	$(call expect_failure,views,$(call views_check,$(VIEWS_CASES),$(VIEWS_CASES)/abeam_due.lib,$(CHECKS_BAD)/views/abeam_due.gds) \
+	  --frozen-lef $(CHECKS_BAD)/views_frozen/frozen.lef,pins differ from the frozen)

@@ -38,8 +38,8 @@ def main():
         top = design["top"]
     except (OSError, ValueError, KeyError) as error:
         fail("no sources", f"cannot read the file list in {args.design}: {error}")
-    base = os.path.dirname(os.path.abspath(args.design))
-    sources = [path if os.path.isabs(path) else os.path.join(base, path) for path in files]
+    # Paths in a design file count from the project's root, as sign-off reads them
+    sources = [path if os.path.isabs(path) else os.path.join(ROOT, path) for path in files]
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         fail("no sources", "FLOW_HOME is not set")

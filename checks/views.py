@@ -64,6 +64,28 @@ def read_lef(path):
     return name, (float(size.group(1)), float(size.group(2))), signals, supplies, layers
 
 
+def read_pin_shapes(path):
+    """Each pin of the abstract with its port shapes, as (layer, rectangle) pairs."""
+    text = read(path)
+    macro = re.search(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.DOTALL | re.MULTILINE)
+    if not macro:
+        fail("unparsed LEF", f"{path} has no MACRO")
+    pins = {}
+    for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", macro.group(2), re.DOTALL | re.MULTILINE):
+        shapes = set()
+        layer = None
+        for line in pin_body.splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                if layer is None:
+                    fail("unparsed LEF", f"{path}: pin {pin} has a RECT before any LAYER")
+                shapes.add((layer, tuple(round(float(value), 4) for value in words[1:5])))
+        pins[pin] = shapes
+    return pins
+
+
 def liberty_groups(text, path):
     # List (depth, kind, name, start, end) of every group, by brace depth
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.DOTALL)
@@ -230,6 +252,7 @@ def main():
     parser.add_argument("--pg-netlist", required=True, help="netlist with supply pins")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--tech", help="KLayout technology file, default the ASAP7 platform's")
+    parser.add_argument("--frozen-lef", help="abstract of the frozen design, whose pins an ECO must keep")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -265,6 +288,21 @@ def main():
         failures.append(f"ports differ ({len(findings)})")
     else:
         print("views: the LEF, the timing models and both netlists have the same ports, directions and widths")
+
+    # Pins of an ECO equal to the frozen design's, shape for shape
+    if args.frozen_lef:
+        frozen_name, frozen_size, *_ = read_lef(args.frozen_lef)
+        frozen = read_pin_shapes(args.frozen_lef)
+        pins = read_pin_shapes(args.lef)
+        differ = sorted(pin for pin in set(frozen) | set(pins) if frozen.get(pin) != pins.get(pin))
+        for pin in differ[:10]:
+            print(f"views:   pin {pin}: {len(pins.get(pin, ()))} shapes here, {len(frozen.get(pin, ()))} in the frozen design")
+        if frozen_size != size or frozen_name != name:
+            failures.append(f"the frozen design is {frozen_name}, {frozen_size[0]} by {frozen_size[1]} um")
+        if differ:
+            failures.append(f"pins differ from the frozen design's ({len(differ)})")
+        else:
+            print(f"views: {len(pins)} pins with the same shapes as in the frozen design's abstract {args.frozen_lef}")
 
     # Nothing above M7 in the abstract
     above = [f"{layer} ({', '.join(sorted(where)[:3])})" for layer, where in sorted(lef_layers.items())
@@ -302,7 +340,9 @@ def main():
 
     if failures:
         fail(f"{len(failures)} findings", "; ".join(failures))
-    print(f"PASS views: same ports in {2 + len(args.liberty)} views and the LEF, nothing above M7 in the LEF or the GDS")
+    frozen_note = ", pins as in the frozen design" if args.frozen_lef else ""
+    print(f"PASS views: same ports in {2 + len(args.liberty)} views and the LEF, nothing above M7 in the LEF or the GDS"
+          f"{frozen_note}")
 
 
 if __name__ == "__main__":

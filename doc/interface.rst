@@ -1,7 +1,7 @@
 Abeam-DUE interface
 ===================
 
-Abeam-DUE is driven by three ports: a feature stream in, a disparity stream out and an APB4 register port. This document gives what is seen at the pins and registers, fully enough to verify the block from it. The arithmetic that turns features into disparities is given in the specification (Abeam-DUE specification, section Function).
+Abeam-DUE is driven by three ports: a feature stream in, a disparity stream out and an APB4 register port. This document gives what is seen at the pins and registers of release 1.1, fully enough to verify the block from it. The arithmetic that turns features into disparities is given in the specification (Abeam-DUE specification, section Function).
 
 Ports
 -----
@@ -69,11 +69,15 @@ The block sends 2W words per tile, in pixel order: row 0 from column x0 to x0+W-
 Bits         Field
 ============ ===================================================================
 15:0         Disparity, unsigned 12.4 fixed point, 0 to 63.9375 (0 to 1023)
-31:16        Confidence, 65535 - 64 x abs(last update), where the last update is
-             the change of the disparity in the final iteration, in units of 1/16
+31:16        Confidence, 0 if the disparity is 1023, otherwise 65535 - 64 x
+             abs(last update), where the last update is the change of the
+             disparity in the final iteration, in units of 1/16 (changed in
+             release 1.1)
 ============ ===================================================================
 
-The confidence is a multiple of 64 below 65535, so bits 21:16 are always 1. The block drives these six bits as constants, and they read 1 at all times, also while ``disp_valid`` is low and during reset.
+A disparity of 1023 is the top of the search range. A pixel that ends there may lie nearer than the range reaches, and its disparity cannot be trusted. Its word therefore carries confidence 0, and the whole word reads 0x000003FF. Every other confidence is 65535 less a multiple of 64 and has its six low bits set. Bits 21:16 of ``disp_data`` thus read 0 on a word at disparity 1023 and 1 on every other word. All six are driven by one register, which is loaded together with the rest of the word.
+
+While ``disp_valid`` is low, ``disp_data`` keeps the last word that the block presented, bits 21:16 included. The core reset sets bits 21:16 to 1 one ``core_clk`` cycle after ``disp_valid`` falls for the reset, which is at the latest on the fourth rising edge of ``core_clk`` after ``core_rst_n`` falls. They then read 1 until the first word after the reset is presented. Bits 31:22 and 15:0 have no reset. They keep an earlier word's value through a core reset and are unknown until the first word after power-up.
 
 Tiles leave in the order in which they were accepted. A tile's first word can leave before the tile has finished, because each pixel's word is sent after that pixel's last update. Backpressure never loses or repeats a word. While ``disp_ready`` is low the block keeps refining the current tile, loads the next tile and builds its correlation pyramid, but it does not start the next tile's first update until the last word of the current tile has been taken.
 
@@ -151,7 +155,7 @@ Both clocks must run during either reset. A shorter reset is not supported.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-All core registers return to their reset values and every tile is discarded, whatever its phase. ``feat_ready`` and ``disp_valid`` fall in the cycle in which the core logic enters reset and stay low until after it leaves reset, so no word is transferred on either streaming port while the core is in reset. A word offered in the cycle after reset ends waits until ``feat_ready`` rises (at least six edges after ``core_rst_n`` rises) and is then taken as left word 0 of a new tile. The weight memory keeps its contents, except that a weight word whose eighth WDATA write was interrupted by the reset may or may not have been stored.
+All core registers return to their reset values and every tile is discarded, whatever its phase. ``feat_ready`` and ``disp_valid`` fall in the cycle in which the core logic enters reset and stay low until after it leaves reset, so no word is transferred on either streaming port while the core is in reset. The value of ``disp_data`` in and after reset is given in section Disparity words of a tile. A word offered in the cycle after reset ends waits until ``feat_ready`` rises (at least six edges after ``core_rst_n`` rises) and is then taken as left word 0 of a new tile. The weight memory keeps its contents, except that a weight word whose eighth WDATA write was interrupted by the reset may or may not have been stored.
 
 The APB side keeps running. An access in progress when the core enters reset, and not yet acknowledged by the core, completes with ``apb_pslverr`` high. One that the core had already acknowledged completes normally. An access that starts while the core is in reset, or whose first cycle is the first ``apb_clk`` cycle after ``core_rst_n`` rises, completes with ``apb_pslverr`` high and has no effect. An access that starts five or more ``apb_clk`` cycles after ``core_rst_n`` rises is served normally. One that starts in between is either served normally or refused with no effect.
 
@@ -188,3 +192,8 @@ FLUSH and ENABLE written in one access              Both take effect in the same
                                                     not start its update until the last word is taken
 APB access during core reset or just after it       See Resets
 =================================================== =========================================================
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 gives a word at disparity 1023 (63.9375) confidence 0, because a pixel at the top of the search range may lie nearer than the range reaches. Release 1.0 gave that word 65535 - 64 x abs(last update) like every other word, and drove bits 21:16 of ``disp_data`` as constant ones. These bits now read 0 on a word at disparity 1023 and are set to 1 by the core reset, as given in section Disparity words of a tile. Every other word, the disparity field of every word, the ports, the registers, the clocks and the reset timing are as in release 1.0.

@@ -1,7 +1,7 @@
 Abeam-DUE specification
 =======================
 
-Abeam-DUE refines stereo disparity for one camera pair of an XR headset SoC. It takes left, right and context features for a tile of two rows by up to 128 pixels at quarter resolution, builds a four-level correlation pyramid, and runs a GRU-style update cell over every pixel for up to eight iterations. It returns one 32-bit disparity word per pixel. The block is implemented flat as one level, ``abeam_due``, on ASAP7 with a seven-metal technology derived from the kit at build time. The ports, registers and reset behaviour are given in the Abeam-DUE interface document. This document gives the function bit for bit, the schedule, the units and memories, and the floorplan and clocking.
+Abeam-DUE refines stereo disparity for one camera pair of an XR headset SoC. It takes left, right and context features for a tile of two rows by up to 128 pixels at quarter resolution, builds a four-level correlation pyramid, and runs a GRU-style update cell over every pixel for up to eight iterations. It returns one 32-bit disparity word per pixel. The block is implemented flat as one level, ``abeam_due``, on ASAP7 with a seven-metal technology derived from the kit at build time. The ports, registers and reset behaviour are given in the Abeam-DUE interface document. This document gives the function bit for bit, the schedule, the units and memories, and the floorplan and clocking. It describes release 1.1.
 
 Function
 --------
@@ -88,7 +88,10 @@ The disparity update uses the new hidden state::
 The iteration writes h' and the word (U, D'), with U as a 16-bit two's complement value in bits 31 to 16 and D' in bits 15 to 0. After the last iteration (``TILE.ITERATIONS``) the output word is::
 
     disp_data[15:0]  = D'
-    disp_data[31:16] = 65535 - 64 abs(U)
+    disp_data[31:16] = 0                    if D' = 1023
+                     = 65535 - 64 abs(U)    otherwise
+
+A final disparity of 1023 (63.9375) is the top of the search range. Such a pixel may lie nearer than the range reaches, and its disparity cannot be trusted, so its word carries confidence 0. Release 1.0 gave this word 65535 - 64 abs(U) as well (section Release 1.1).
 
 Weights
 -------
@@ -348,3 +351,12 @@ Feature port time inside the block    ``feat_valid`` reaches the ready register 
 Lookup latency                        Request register, bank read, window register     3 cycles, against the six that
                                                                                        the sequencer can hide
 ===================================== ================================================ =================================
+
+Release 1.1
+-----------
+
+Release 1.1 changes one function of release 1.0. A word whose final disparity D' is 1023 now carries confidence 0 (section Update cell), because a pixel at the top of the search range may lie nearer than the range reaches. Release 1.0 gave that word 65535 - 64 abs(U) like every other word. Every other word and the disparity field of every word are unchanged. The ports, the pins and their order, the outline, the power grid, the clocks, the port budgets and every other register are those of release 1.0.
+
+In the sequencer, the 10-bit confidence register ``disp_confidence``, which drives bits 31:22, loads 0 in place of the inverted low ten bits of abs(U) when the word's disparity is 1023. Bits 21:16 of ``disp_data``, which release 1.0 tied to 1, are driven by one new register, ``disp_trusted``. It loads 0 for a word at disparity 1023 and 1 for any other word, in the same cycle as ``disp_confidence`` and ``disp_disparity``, when a held word enters the empty output register or replaces a word that is being taken. The core reset sets it to 1. What this gives at the pins is described in the Abeam-DUE interface, section Disparity words of a tile.
+
+The change was made as an ECO on the routed database of release 1.0. The RTL and scripts of the frozen design stay as released. The change is kept as a patch (``eco/eco1.patch``), which the build applies to a copy of the frozen sources. Release 1.0 has no spare cells, so the ECO is made on all layers. The new cells are placed in free sites near the disparity output registers, no existing cell moves, and only the changed nets are routed. The new register is a scan flop and joins scan chain 6, a ``core_clk`` chain, ahead of the nearest flop on the same leaf clock net. Chain 6 thus grows by one flop, and the other chains keep their lengths. The run figures given elsewhere in this document are those of release 1.0.

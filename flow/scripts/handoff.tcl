@@ -78,6 +78,14 @@ if {$view eq "ir"} {
   exit
 }
 
+# Abstract of the frozen design, for an ECO's pins to be held to it
+if {$view eq "frozen_lef"} {
+  read_db $::env(FROZEN_DB)
+  write_abstract_lef -bloat_occupied_layers $::env(FROZEN_LEF)
+  progress "wrote $::env(FROZEN_LEF)"
+  exit
+}
+
 # Timing views at one corner
 set corner $::env(CORNER)
 set process [dict get {ss SS ff FF} $corner]
