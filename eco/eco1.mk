@@ -177,8 +177,14 @@ $(ECO_IMAGE): $(ECO_STAMPS)/image.md5
 	  $(ECO_SCRIPTS)/eco1_image.tcl 2>&1 | tee $(ECO_DIR)/logs/eco1_image.log
 	$(FLOW_PYTHON) $(ECO_SCRIPTS)/eco1_image.py $(ECO_DIR)/images/routed.txt $@
 
+# Nets whose connections or wires differ from the frozen design's
+ECO_REROUTED := $(ECO_DIR)/reports/rerouted.txt
+
+$(ECO_REROUTED): $(ECO_FINAL_DEF) $(FINAL_DEF) $(ECO_SCRIPTS)/rerouted.py
+	$(FLOW_PYTHON) $(ECO_SCRIPTS)/rerouted.py $(FINAL_DEF) $(ECO_FINAL_DEF) --out $@
+
 .PHONY: eco
-eco: $(ECO_GDS) $(ECO_TIMING) $(ECO_IMAGE)
+eco: $(ECO_GDS) $(ECO_TIMING) $(ECO_IMAGE) $(ECO_REROUTED)
 
 # Pipes in these recipes must fail when their first command fails
 ECO_TARGETS := $(ECO_SYNTH) $(ECO_CONES) $(ECO_PATCHED) $(ECO_PATCHED_SPEF) $(ECO_DB) $(ECO_FINAL_DEF) $(ECO_FINAL_DB) \

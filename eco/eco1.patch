@@ -20,7 +20,7 @@ index 5c6a247..b5848a5 100644
  
  def iterate(gates, weights, levels, hidden, disparity, context):
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 43218da..2b4ebf3 100644
+index 43218da..4a7a12b 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -57,7 +57,11 @@ ENTRIES = [
@@ -53,7 +53,7 @@ index 43218da..2b4ebf3 100644
 +        if missing:
 +            raise AssertionError(f"entry {number} has no word at disparity {missing}")
 +
-+    # Check the ends, so that the trust bits change across each tile boundary
++    # Check the ends, so that bits 21:16 fall as entry 12 starts and rise as entry 13 starts
 +    first, second = TOP_ENTRIES
 +    ends = (outputs[first][0] & 0xFFFF, outputs[first][-1] & 0xFFFF, outputs[second][0] & 0xFFFF)
 +    log(f"entry {first} starts at {ends[0]} and ends at {ends[1]}, entry {second} starts at {ends[2]}")
@@ -188,7 +188,7 @@ index c68fc09..929529f 100644
  
  endmodule
 diff --git a/tb/abeam_due_tb.sv b/tb/abeam_due_tb.sv
-index c4c0755..cc91edf 100644
+index c4c0755..b574500 100644
 --- a/tb/abeam_due_tb.sv
 +++ b/tb/abeam_due_tb.sv
 @@ -14,10 +14,10 @@ module abeam_due_tb;
@@ -218,7 +218,16 @@ index c4c0755..cc91edf 100644
    // Feature sender
    int offer_entry = -1;
    int offer_serial = -1;
-@@ -305,6 +310,20 @@ module abeam_due_tb;
+@@ -154,6 +159,8 @@ module abeam_due_tb;
+   bit disp_boundary_stalls = 1'b0;
+   int disp_stall = 0;
+   int disp_boundary_done = -1;
++  bit disp_turn_stalls = 1'b0;
++  int disp_turn_done = -1;
+ 
+   // APB master
+   bit apb_owned = 1'b0;
+@@ -305,6 +312,20 @@ module abeam_due_tb;
      end
    endtask
  
@@ -239,7 +248,7 @@ index c4c0755..cc91edf 100644
    task automatic accept_feature();
      feat_taken_count++;
      if (feature_hold_off) fail("feature word accepted while ENABLE is 0 and no tile loads");
-@@ -363,10 +382,19 @@ module abeam_due_tb;
+@@ -363,10 +384,19 @@ module abeam_due_tb;
      disp_waiting = checks_armed && disp_valid && !disp_ready && core_rst_n && !core_in_reset;
      disp_held = disp_data;
  
@@ -260,7 +269,38 @@ index c4c0755..cc91edf 100644
  
      // Watchdogs: a run limit, and a limit on cycles with no transfer on any port
      if ((feat_valid && feat_ready) || (disp_valid && disp_ready)) last_progress = core_cycle;
-@@ -1081,7 +1109,10 @@ module abeam_due_tb;
+@@ -405,6 +435,18 @@ module abeam_due_tb;
+   end
+ 
+   // Disparity receiver
++  function automatic bit next_word_turns();
++    int entry;
++    logic [31:0] word;
++    logic [31:0] next;
++    if (expected_entries.size() == 0) return 1'b0;
++    entry = expected_entries[0];
++    if (output_word + 1 >= 2 * entry_width(entry)) return 1'b0;
++    word = case_expected[expected_offset(entry) + output_word];
++    next = case_expected[expected_offset(entry) + output_word + 1];
++    return (word[15:0] == 16'd1023) != (next[15:0] == 16'd1023);
++  endfunction
++
+   always begin
+     @(posedge core_clk);
+     #(core_skew);
+@@ -413,6 +455,11 @@ module abeam_due_tb;
+           && output_word == 2 * entry_width(expected_entries[0]) - 1) begin
+         disp_boundary_done = expected_serials[0];
+         disp_stall = $urandom_range(500, 3000);
++      end else if (disp_turn_stalls && disp_valid && next_word_turns()
++                   && 1024 * expected_serials[0] + output_word != disp_turn_done) begin
++        // Stall a word whose successor turns bits 21:16, so that the two leave back to back
++        disp_turn_done = 1024 * expected_serials[0] + output_word;
++        disp_stall = $urandom_range(150, 600);
+       end else if (disp_valid && $urandom_range(0, 399) == 0) begin
+         disp_stall = $urandom_range(200, 3000);
+       end
+@@ -1081,9 +1128,13 @@ module abeam_due_tb;
        plan.push_back(pool[pick]);
        pool.delete(pick);
      end
@@ -270,8 +310,11 @@ index c4c0755..cc91edf 100644
 +    top_words_needed = 1'b1;
      gap_mode = 1;
      disp_boundary_stalls = 1'b1;
++    disp_turn_stalls = 1'b1;
      disp_high_percent = 50;
-@@ -1415,6 +1446,15 @@ module abeam_due_tb;
+     set_disp_mode(2);
+     probing = 1'b1;
+@@ -1415,6 +1466,15 @@ module abeam_due_tb;
      $display("run %s: core reset swept over %0d cycles of an access", test_name, cycles + 1);
      reg_write(CTRL, ENABLE);
      check_tile(5);
@@ -287,7 +330,7 @@ index c4c0755..cc91edf 100644
    endtask
  
    // APB reset alone, then an access in the first cycle after it
-@@ -1632,6 +1672,8 @@ module abeam_due_tb;
+@@ -1632,6 +1692,8 @@ module abeam_due_tb;
      core_wait(500);
      if (expected_entries.size() != 0) fail($sformatf("%0d tiles still expected at the end", expected_entries.size()));
      reg_expect(STATUS, 32'h0);

@@ -12,13 +12,6 @@ file mkdir $run_dir/reports
 set report $run_dir/reports/eco1_patch.rpt
 file delete $report
 
-# Take the global routes of the frozen wires as the start of an incremental
-# global route
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
-progress "global_route -start_incremental"
-global_route -start_incremental
-
 proc report_line {line} {
   set output [open $::report a]
   puts $output $line
@@ -49,6 +42,12 @@ proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Start an incremental global route before the edits
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
+progress "global_route -start_incremental"
+global_route -start_incremental
 
 # Index registers by the name without the suffix that synthesis appends
 # for the flop type, which a change of reset or enable renames
@@ -458,14 +457,15 @@ foreach net [dict values $changed] {
 }
 report_line "nets to route: [dict size $changed], of which $destroyed had wires"
 
+# Keep the patched database before the detailed route
+write_db $run_dir/patched_unrouted.odb
+
 progress "global_route -end_incremental"
-global_route -end_incremental -congestion_report_file $run_dir/reports/eco1_congestion.rpt
+set missing [global_route_changed_nets $changed $run_dir/reports/eco1_congestion.rpt 1]
+report_line "changed nets routed globally with the whole design, for want of incremental guides: [llength $missing] $missing"
 
 progress "detailed_route"
-lassign [route_changed_nets $run_dir/reports/eco1_drc.rpt $changed] violations others
-report_line "router violations: $violations"
-report_line "kept nets whose wires the router changed: [llength $others]"
-foreach name [lrange [lsort $others] 0 49] { report_line "  rerouted $name" }
+report_line "router violations: [route_changed_nets $run_dir/reports/eco1_drc.rpt]"
 
 puts "eco1_patch: write $::env(STAGE_DB)"
 write_db $::env(STAGE_DB)

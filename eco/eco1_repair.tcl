@@ -67,7 +67,10 @@ foreach net [$block getNets] {
   dict set old_nets [$net getName] [net_pins $net]
 }
 
-global_route -start_incremental
+# Route globally first: with the SPEF read, the resizer times a new
+# buffer's nets from global routes (as in the frozen design's timing ECO)
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
+global_route -congestion_iterations 50
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin $repair_margin -skip_last_gasp
 repair_hold $repair_margin
@@ -126,11 +129,9 @@ foreach net [$block getNets] {
   }
 }
 report_line $report "nets changed by the repair: [dict size $changed]"
-global_route -end_incremental -congestion_report_file $run_dir/reports/eco1_repair_congestion.rpt
-lassign [route_changed_nets $run_dir/reports/eco1_repair_drc.rpt $changed] violations others
-report_line $report "router violations: $violations"
-report_line $report "kept nets whose wires the router changed: [llength $others]"
-foreach name [lrange [lsort $others] 0 49] { report_line $report "  rerouted $name" }
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
+global_route_changed_nets $changed $run_dir/reports/eco1_repair_congestion.rpt 0
+report_line $report "router violations: [route_changed_nets $run_dir/reports/eco1_repair_drc.rpt]"
 
 puts "eco1_repair: write $::env(STAGE_DB)"
 write_db $::env(STAGE_DB)

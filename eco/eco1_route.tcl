@@ -1,4 +1,71 @@
-# Detailed route of the changed nets on a routed database
+# Routing of the changed nets on a routed database
+
+# Guides of a list of nets, to put back after another global route
+proc save_guides {nets} {
+  set saved [dict create]
+  foreach net $nets {
+    dict set saved [$net getName] [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      list [$guide getLayer] $via [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
+    }]
+  }
+  return $saved
+}
+
+proc restore_guides {net guides} {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide [lreverse $guides] {
+    lassign $guide layer via x0 y0 x1 y1 congested
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net $layer $via $box $congested
+  }
+}
+
+# Route the changed nets globally, so that the detailed router takes only
+# them. After an incremental global route (-start_incremental before the
+# edits), a changed net may still lack guides: on route-11's final database
+# _003238_, a register output that had lost one load and gained another,
+# was left so and the detailed route ended with it open. Such nets take
+# their guides from a global route of the whole design, the kept wires as
+# they are, and the other changed nets keep the incremental route's. Kept
+# nets keep the whole route's guides too: without them, ten kept nets that
+# the detailed router ripped up beside the new cells could not be routed
+# again. A global route of the whole design alone, tried on the same patch,
+# routed the changed nets through the crowded east edge and left 10
+# violations after 24 passes, against none after 3 with the incremental
+# route.
+proc global_route_changed_nets {changed congestion_report incremental} {
+  set nets [lmap name [dict keys $changed] {[ord::get_db_block] findNet $name}]
+  set nets [lsearch -all -inline -not $nets NULL]
+  set missing $nets
+  if {$incremental} {
+    global_route -end_incremental -congestion_report_file $congestion_report
+    set missing {}
+    foreach net $nets {
+      if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend missing $net
+      }
+    }
+    if {[llength $missing] == 0} { return {} }
+  }
+  set saved [save_guides $nets]
+  global_route -congestion_iterations 50 -congestion_report_file $congestion_report
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[lsearch -exact $missing $net] >= 0} {
+      if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        error "[file rootname [file tail [info script]]]: changed net $name has no global route"
+      }
+    } elseif {[dict exists $saved $name]} {
+      restore_guides $net [dict get $saved $name]
+    }
+  }
+  return [lmap net $missing {$net getName}]
+}
 
 # Take the clock tree's non-default rules off the nets while the router
 # runs, and put them back after. With them on, the router read 72 spacing
@@ -6,18 +73,7 @@
 # over route-11's final database, which sign-off's check by the technology
 # LEF's rules finds clean, and spent its iterations ripping up kept nets
 # there. The changed nets have no such rule.
-proc wire_lengths {} {
-  set lengths [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    dict set lengths [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
-  }
-  return $lengths
-}
-
-# Route, and list the kept nets whose wires the router changed too
-proc route_changed_nets {drc_report changed} {
-  set before [wire_lengths]
+proc route_changed_nets {drc_report} {
   set rules {}
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
@@ -30,11 +86,16 @@ proc route_changed_nets {drc_report changed} {
   foreach {net rule} $rules {
     $net setNonDefaultRule $rule
   }
-  if {![design_is_routed]} { error "[file rootname [file tail [info script]]]: some nets are not routed" }
-  set others {}
-  dict for {name length} [wire_lengths] {
-    if {[dict exists $changed $name] || ![dict exists $before $name] || [dict get $before $name] == $length} continue
-    lappend others $name
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend unrouted [$net getName]
   }
-  return [list [drt::detailed_route_num_drvs] $others]
+  if {[llength $unrouted]} {
+    puts "route_changed_nets: [llength $unrouted] nets without wires: [lrange $unrouted 0 19]"
+    write_db $::run_dir/unrouted.odb
+    error "[file rootname [file tail [info script]]]: [llength $unrouted] nets are not routed"
+  }
+  return [drt::detailed_route_num_drvs]
 }

@@ -30,6 +30,23 @@ except = [
 ]
 reason = "ECO 1 replaces the fan-in cones of the confidence register and the ties of the six low confidence bits with the cones of the resynthesized RTL, and adds one register, clocked from the leaf net of its neighbours"
 
+# Targets of the ECO, from the frozen check's figures (derived in the
+# record of the ECO run): no kept cell moves; the patch adds the 58 cells of
+# the resynthesized cones and the new register, and the repair at most one
+# buffer for each of the 17 changed endpoints; at most four nets are routed
+# again for each of the 103 nets whose pins the patch changes.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 76
+
+[[goal]]
+figure = "nets_rerouted"
+max = 412
+
 # Seven-metal technology, derived at build time from the kit's, and the cells
 [platform]
 lef = [
