@@ -62,9 +62,15 @@ eco-signoff-run:
 	set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) 2>&1 \
 	  | tee build/signoff/abeam_due_eco1.log
 
-# The ECO's synthesis needs only its sources, so it runs beside the frozen flow
+# The ECO's synthesis needs only its sources and the platform, so it runs
+# beside the frozen flow, in a make of its own that takes the platform as
+# made. One make with -j 2 stopped at once, because the flow's scan chain
+# list is written by the placement stage and has no rule of its own.
 signoff-build:
-	$(MAKE) -j 2 route eco-synth
+	$(MAKE) flow-tech
+	$(MAKE) route & route=$$!; \
+	$(MAKE) -o $(PLATFORM_STAMP) eco-synth; synth=$$?; \
+	wait $$route && test $$synth -eq 0
 
 signoff: signoff-build
 	@status=0; \
