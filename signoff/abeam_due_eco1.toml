@@ -56,9 +56,8 @@ lef = [
   "build/flow/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
 
-# Sustained workload for activity; feed points come from signoff/power_sources.toml
-[power]
-workload = "test=workload +cases=build/eco1/src/tests/cases"
+# Sustained workload for activity: the bench's run named test=workload
+# (the default); feed points come from signoff/power_sources.toml
 
 [[mode]]
 name = "func"
