@@ -27,3 +27,5 @@ eco-2,b38f3a0,ECO,-18.9,-18.9,4.3,,0,,"ECO with the first route's guides on rout
 route-10,b38f3a0,sign-off,14.5,0.0,9.3,0,0,,"clean clone; ECO keeps the first route's guides: one round, 102 hold buffers, 0 router violations; signoff: clock slew 45.2 ps at TT, port skew 14.3 ps at SS, slew 300.3 ps; FAIL equiv and rtl on u_activation.sum[1][8], moved off its gated clock by the useful-skew step; IR 1.38%/1.32%, 87.8 mW"
 route-11,8de9e17 (release on 1443193),sign-off,12.2,0.0,9.2,0,0,8971,"release 1.0: clean clone; ECO one round, 6 hold buffers, 0 router violations; signoff --release: SIGNOFF PASS, 29 passed; clock slew 48.9 ps at TT, port skew 14.5 ps at SS, slew 297.5 ps; IR 1.38%/1.32%, 87.8 mW; hand-off views checked"
 ci-8,0bde750,place,,,,,,,"clean clone, bash .ci/run with an empty HOME: 9 passed, 0 failed in 9 min 6 s"
+eco1-1,6f1a388 (power on d2f4652),sign-off,12.1,0.0,9.2,0,0,8973,"trial: ECO 1 on route-11's final database; 59 cells added, 48 removed, 0 moved, 218 nets rerouted, 0 router violations, no repair; signoff 27 passed, power and IR failed to run on a misnamed workload, then passed with the default one: 87.8 mW"
+ci-9,d2f4652,place,,,,,,,"clean clone, bash .ci/run with an empty HOME: 10 passed, 0 failed in 12 min 50 s"

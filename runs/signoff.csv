@@ -14,3 +14,18 @@ abeam_due,setup_slack_ns,0.011634
 abeam_due,synth_cells,58822
 abeam_due,timed_endpoints,35112
 abeam_due,wire_length_um,611971
+abeam_due_eco1,bench_row_pair_cycles,243272
+abeam_due_eco1,cell_area_um2,8972.72
+abeam_due_eco1,core_area_um2,54953.9
+abeam_due_eco1,die_area_um2,55975.5
+abeam_due_eco1,excepted_endpoints,372
+abeam_due_eco1,exceptions,14
+abeam_due_eco1,frame_rate_fps,72.621
+abeam_due_eco1,hold_slack_ns,0.009196
+abeam_due_eco1,max_delays_ns,0.943
+abeam_due_eco1,period_ns,0.943
+abeam_due_eco1,power_mw,87.8043
+abeam_due_eco1,setup_slack_ns,0.012144
+abeam_due_eco1,synth_cells,59590
+abeam_due_eco1,timed_endpoints,35128
+abeam_due_eco1,wire_length_um,609926
