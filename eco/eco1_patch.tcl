@@ -465,7 +465,7 @@ set missing [global_route_changed_nets $changed $run_dir/reports/eco1_congestion
 report_line "changed nets routed globally with the whole design, for want of incremental guides: [llength $missing] $missing"
 
 progress "detailed_route"
-report_line "router violations: [route_changed_nets $run_dir/reports/eco1_drc.rpt]"
+report_line "router violations: [route_changed_nets $run_dir/reports/eco1_drc.rpt $changed $run_dir/reports/eco1_congestion.rpt]"
 
 puts "eco1_patch: write $::env(STAGE_DB)"
 write_db $::env(STAGE_DB)

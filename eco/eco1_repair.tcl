@@ -131,7 +131,7 @@ foreach net [$block getNets] {
 report_line $report "nets changed by the repair: [dict size $changed]"
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
 global_route_changed_nets $changed $run_dir/reports/eco1_repair_congestion.rpt 0
-report_line $report "router violations: [route_changed_nets $run_dir/reports/eco1_repair_drc.rpt]"
+report_line $report "router violations: [route_changed_nets $run_dir/reports/eco1_repair_drc.rpt $changed $run_dir/reports/eco1_repair_congestion.rpt]"
 
 puts "eco1_repair: write $::env(STAGE_DB)"
 write_db $::env(STAGE_DB)

@@ -73,7 +73,12 @@ proc global_route_changed_nets {changed congestion_report incremental} {
 # over route-11's final database, which sign-off's check by the technology
 # LEF's rules finds clean, and spent its iterations ripping up kept nets
 # there. The changed nets have no such rule.
-proc route_changed_nets {drc_report} {
+#
+# The router can stop with DRT-1231 on a pin of a kept net beside the new
+# cells that has no access point left (u_sequencer.output_word[8]/SE in the
+# release run's first ECO). That net's wires are then destroyed too, it is
+# routed globally if it has no guides, and the route runs again.
+proc route_changed_nets {drc_report changed congestion_report} {
   set rules {}
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
@@ -82,7 +87,24 @@ proc route_changed_nets {drc_report} {
       $net setNonDefaultRule NULL
     }
   }
-  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 -droute_end_iter 24
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 -droute_end_iter 24} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt > 3 || ![regexp {Pin (\S+)/(\w+) does not have access point} $output -> inst_name pin]} {
+      error $message
+    }
+    set net [[[[ord::get_db_block] findInst $inst_name] findITerm $pin] getNet]
+    puts "route_changed_nets: DRT-1231 on $inst_name/$pin, net [$net getName] routed again"
+    dict set changed [$net getName] $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength [$net getGuides]] == 0} {
+      global_route_changed_nets $changed $congestion_report 0
+    }
+  }
   foreach {net rule} $rules {
     $net setNonDefaultRule $rule
   }
