@@ -184,4 +184,6 @@ Take every view from the release 1.1 hand-off (``make handoff``). The release 1.
 Sign-off status
 ---------------
 
+Release 1.1 is signed off. Its results come from run route-12: a clean build of the frozen design from commit 2015dae and the ECO stage run again on that build from commit e5d5475, after the first ECO route stopped with DRT-1231. ``signoff run --release`` from e5d5475 ended ``SIGNOFF PASS`` for both ``abeam_due_eco1`` (30 checks) and the rebuilt ``abeam_due`` (29 checks), with nothing pending. For release 1.1, setup passes with +15.1 ps at SS and hold with +9.7 ps at FF, clock slew is 45.6 ps at TT, port skew 16.8 ps at FF, and the static drop 1.38% on VDD and 1.32% on VSS at 87.8 mW. The clock and power tables above give release 1.0's figures from run route-11.
+
 Release 1.0 is signed off. Its results come from run route-11, a clean run of commit 8de9e17, and ``signoff run --release`` on them ended ``SIGNOFF PASS`` with 29 checks passed and nothing pending. Setup passes at every corner in both modes (+12.2 ps at SS) and so does hold (+9.2 ps at FF). The static drop, the rule check, LVS, DRC on the sampled windows and the comparison with the RTL pass as well. Every SRAM figure, in timing, power and drop, rests on the macros' typical-only Liberty, so these figures are estimates.
