@@ -4,22 +4,10 @@
 # and the sign-off run of this checkout, which make handoff reads and never
 # rebuilds. It fails unless sign-off judged exactly the database, layout,
 # constraints and technology that it packs.
-# The views of release 1.1 come from ECO 1 (HANDOFF_DESIGN=eco1, the
-# default), those of release 1.0 from the frozen design (HANDOFF_DESIGN=frozen)
-HANDOFF_DESIGN ?= eco1
-ifeq ($(HANDOFF_DESIGN),frozen)
-HANDOFF_DIR := $(PROJECT_ROOT)/build/handoff_frozen
+HANDOFF_DIR := $(PROJECT_ROOT)/build/handoff
 HANDOFF_ROUTE := $(ROUTE_DIR)
 HANDOFF_SIGNOFF := $(PROJECT_ROOT)/build/signoff/abeam_due
-else ifeq ($(HANDOFF_DESIGN),eco1)
-HANDOFF_DIR := $(PROJECT_ROOT)/build/handoff
-HANDOFF_ROUTE := $(ECO_DIR)
-HANDOFF_SIGNOFF := $(PROJECT_ROOT)/build/signoff/abeam_due_eco1
-HANDOFF_FROZEN_LEF := $(PROJECT_ROOT)/build/handoff_$(HANDOFF_DESIGN)_work/frozen.lef
-else
-$(error HANDOFF_DESIGN is eco1 or frozen, not $(HANDOFF_DESIGN))
-endif
-HANDOFF_WORK := $(PROJECT_ROOT)/build/handoff_$(HANDOFF_DESIGN)_work
+HANDOFF_WORK := $(PROJECT_ROOT)/build/handoff_work
 HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
 HANDOFF_KEY = $(patsubst $(PROJECT_ROOT)/%,%,$(HANDOFF_ROUTE))
 HANDOFF_REPORT := $(HANDOFF_SIGNOFF)/report.json
@@ -144,17 +132,11 @@ $(HANDOFF_IR) &: $(HANDOFF_STAMPS)/judged
 	  > $(HANDOFF_DIR)/ir/power_sources.toml
 	$(call run_handoff,VIEW=ir,handoff_ir)
 
-# Abstract of the frozen design, whose pins the ECO's must equal
-ifneq ($(HANDOFF_FROZEN_LEF),)
-$(HANDOFF_FROZEN_LEF): $(HANDOFF_STAMPS)/judged $(FINAL_DB)
-	$(call run_handoff,VIEW=frozen_lef FROZEN_DB=$(FINAL_DB) FROZEN_LEF=$@,handoff_frozen_lef)
-endif
-
 # Check the views, then list them with their origin and checksum
-$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_FROZEN_LEF)
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS)
 	set -o pipefail; $(FLOW_PYTHON) $(PROJECT_ROOT)/checks/views.py --lef $(HANDOFF_DIR)/abeam_due.lef \
 	  --liberty $(HANDOFF_TIMING) --netlist $(HANDOFF_DIR)/abeam_due.v --pg-netlist $(HANDOFF_DIR)/abeam_due_pg.v \
-	  --gds $(HANDOFF_GDS) $(if $(HANDOFF_FROZEN_LEF),--frozen-lef $(HANDOFF_FROZEN_LEF)) 2>&1 | tee $(HANDOFF_WORK)/logs/views.log
+	  --gds $(HANDOFF_GDS) 2>&1 | tee $(HANDOFF_WORK)/logs/views.log
 	@{ echo "# Abeam-DUE hand-off views: file, commit, run, sha256"; \
 	  cd $(HANDOFF_DIR) && for file in $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)); do \
 	    echo "$$file $(HANDOFF_COMMIT) $(HANDOFF_RUN) $$(sha256sum < $$file | cut -d' ' -f1)"; \
@@ -162,6 +144,6 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_FROZEN_LEF)
 	@mv $@.new $@
 
 # Pipes in these recipes must fail when their first command fails
-HANDOFF_TARGETS := $(HANDOFF_TIMING) $(HANDOFF_ABSTRACT) $(HANDOFF_IR) $(HANDOFF_MANIFEST) $(HANDOFF_FROZEN_LEF)
+HANDOFF_TARGETS := $(HANDOFF_TIMING) $(HANDOFF_ABSTRACT) $(HANDOFF_IR) $(HANDOFF_MANIFEST)
 $(HANDOFF_TARGETS): SHELL := /bin/bash
 $(HANDOFF_TARGETS): .SHELLFLAGS := -o pipefail -c

@@ -355,7 +355,9 @@ def confidence(update):
 
 
 def output_word(disparity, update):
-    return (confidence(update) << 16) | disparity
+    # A pixel at the top of the search range may lie nearer than the range reaches
+    trusted = np.asarray(disparity) != DISPARITY_MAX
+    return (np.where(trusted, confidence(update), 0) << 16) | disparity
 
 
 def iterate(gates, weights, levels, hidden, disparity, context):

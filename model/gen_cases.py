@@ -57,7 +57,11 @@ ENTRIES = [
     (32, 3, 0, 109, (16, 127), (-128, 127)),
     (128, 1, 0, 110, (16, 127), (-128, 127)),
     (96, 2, 0, 111, (16, 127), (-128, 127)),
+    # Mostly positive drive, so that pixels end at 1023 beside 1022 and 0
+    (32, 8, 0, 459, (16, 127), (-60, 127)),
+    (32, 8, 0, 522, (16, 127), (-30, 127)),
 ]
+TOP_ENTRIES = (12, 13)
 WEIGHT_SEED = 7
 CLEAR_SEED = 8
 
@@ -171,6 +175,28 @@ def tile_features(width, seed, amplitude, drive):
         drive_noise = stream.integers(-16, 17, (width, 4))
         context[row, :, 0:4] = np.clip(np.round(push)[:, None] + drive_noise, -128, 127)
     return left, right, context
+
+
+# Words at the top of the search range
+
+def check_top_entries(outputs, log):
+    top = model.DISPARITY_MAX
+
+    # Count the words at 1023, 1022 and 0 of each entry
+    for number in TOP_ENTRIES:
+        final = np.array(outputs[number]) & 0xFFFF
+        counts = {value: int((final == value).sum()) for value in (top, top - 1, 0)}
+        log(f"entry {number}: {counts[top]} words at {top}, {counts[top - 1]} at {top - 1}, {counts[0]} at 0")
+        missing = [value for value, count in counts.items() if count == 0]
+        if missing:
+            raise AssertionError(f"entry {number} has no word at disparity {missing}")
+
+    # Check the ends, so that bits 21:16 fall as entry 12 starts and rise as entry 13 starts
+    first, second = TOP_ENTRIES
+    ends = (outputs[first][0] & 0xFFFF, outputs[first][-1] & 0xFFFF, outputs[second][0] & 0xFFFF)
+    log(f"entry {first} starts at {ends[0]} and ends at {ends[1]}, entry {second} starts at {ends[2]}")
+    if ends[0] != top or ends[1] != top or ends[2] == top:
+        raise AssertionError(f"entry {first} must start and end at {top}, and entry {second} start below it")
 
 
 # Coverage
@@ -305,6 +331,7 @@ def generate(directory, verbose=True):
     log(f"entries 5 and 8 (sets A and B) differ in {differing} of {len(outputs[5])} words")
     if differing == 0:
         raise AssertionError("set B gives the same outputs as set A")
+    check_top_entries(outputs, log)
 
     write_lines(directory / "feat.hex", feature_lines)
     write_lines(directory / "expect.hex", expect_lines)

@@ -107,8 +107,22 @@ def test_blend_and_disparity():
     assert new.tolist() == [1023, 0]
     assert update.tolist() == [23, -10]
     assert model.memory_word(update, new).tolist() == [0x001703FF, 0xFFF60000]
-    assert int(model.output_word(np.array(1023), np.array(5))) == 0xFEBF03FF
+    assert int(model.output_word(np.array(1022), np.array(5))) == 0xFEBF03FE
     assert int(model.output_word(np.array(0), np.array(-1023))) == 0x003F0000
+
+
+# Top of the search range
+
+def test_top_word_has_no_confidence():
+    assert int(model.output_word(np.array(1023), np.array(5))) == 0x000003FF
+    assert int(model.output_word(np.array(1023), np.array(0))) == 0x000003FF
+    assert int(model.output_word(np.array(1022), np.array(0))) == 0xFFFF03FE
+    assert model.output_word(np.array([1023, 1022, 0]), np.array([-1, -1, -1])).tolist() == [0x3FF, 0xFFBF03FE, 0xFFBF0000]
+
+
+def test_top_word_of_a_tile():
+    new, update = model.update_disparity(np.array([1000, 1000]), np.array([22, 23]))
+    assert model.output_word(new, update).tolist() == [0xFA7F03FE, 0x000003FF]
 
 
 # Weight layout
@@ -165,7 +179,7 @@ def test_cases_replay():
     expected = [int(line, 16) for line in read_hex(CASES / "expect.hex")]
     weight_sets = [model.read_image(model.image_from_hex(read_hex(CASES / f"weights_{name}_l32.hex")), 32)
                    for name in "ab"]
-    assert len(index) == 12
+    assert len(index) == len(gen_cases.ENTRIES)
     for entry in index:
         width = entry >> 16 & 0xFF
         iterations = entry >> 12 & 0xF
@@ -184,3 +198,35 @@ def test_cases_match_generator(tmp_path):
     assert len(names) == 9
     for name in names:
         assert (tmp_path / name).read_text() == (CASES / name).read_text(), name
+
+
+def test_cases_confidence_rule():
+    expected = np.array([int(line, 16) for line in read_hex(CASES / "expect.hex")], dtype=np.int64)
+    top = (expected & 0xFFFF) == model.DISPARITY_MAX
+    assert np.array_equal(expected >> 16 == 0, top)
+    assert np.array_equal(expected >> 16 & 0x3F, np.where(top, 0, 0x3F))
+    assert top.sum() > 0
+
+
+@pytest.mark.parametrize("number", gen_cases.TOP_ENTRIES)
+def test_cases_top_entries(number):
+    index = [int(line, 16) for line in read_hex(CASES / "index.hex")]
+    expected = [int(line, 16) for line in read_hex(CASES / "expect.hex")]
+    first = index[number] >> 24 & 0xFFFFF
+    words = np.array(expected[first:first + 2 * (index[number] >> 16 & 0xFF)])
+    final = words & 0xFFFF
+    for value in (model.DISPARITY_MAX, model.DISPARITY_MAX - 1, 0):
+        assert (final == value).any(), f"entry {number} has no word at disparity {value}"
+    assert (words[final == model.DISPARITY_MAX] >> 16 == 0).all()
+    assert (words[final != model.DISPARITY_MAX] >> 16 & 0x3F == 0x3F).all()
+
+
+def test_cases_top_boundary():
+    index = [int(line, 16) for line in read_hex(CASES / "index.hex")]
+    expected = [int(line, 16) for line in read_hex(CASES / "expect.hex")]
+    first, second = gen_cases.TOP_ENTRIES
+    start = index[first] >> 24 & 0xFFFFF
+    end = start + 2 * (index[first] >> 16 & 0xFF) - 1
+    assert expected[start] == 0x000003FF
+    assert expected[end] == 0x000003FF
+    assert expected[index[second] >> 24 & 0xFFFFF] & 0xFFFF != model.DISPARITY_MAX

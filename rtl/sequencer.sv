@@ -1120,19 +1120,32 @@ module sequencer #(
   end
 
   logic [9:0]  disp_confidence;
+  logic        disp_trusted;
   logic [15:0] disp_disparity;
 
+  // Give a word at the top of the search range confidence 0, since the
+  // pixel may lie nearer than the range reaches
   always_ff @(posedge clk) begin
     if (output_held && (!disp_valid_hold || disp_ready)) begin
       logic [15:0] change;
       change = output_word[31] ? 16'(-output_word[31:16]) : output_word[31:16];
-      disp_confidence <= ~change[9:0];
+      disp_confidence <= (output_word[15:0] == 16'd1023) ? 10'd0 : ~change[9:0];
       disp_disparity <= output_word[15:0];
     end
   end
 
-  // Tie the low six confidence bits, which 65535 - 64 x abs(U) always sets
-  assign disp_data = {disp_confidence, 6'b111111, disp_disparity};
+  // Set the trust flag in reset, so that bits 21:16 read 1 up to the first word
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      disp_trusted <= 1'b1;
+    end else if (output_held && (!disp_valid_hold || disp_ready)) begin
+      disp_trusted <= (output_word[15:0] != 16'd1023);
+    end
+  end
+
+  // Copy the trust flag to the low six confidence bits, which 65535 - 64 x abs(U)
+  // sets and confidence 0 clears
+  assign disp_data = {disp_confidence, {6{disp_trusted}}, disp_disparity};
   assign disp_valid = disp_valid_hold;
 
 endmodule

@@ -105,14 +105,11 @@ reason = "written by the core before the acknowledge rises and held while it is 
 
 # Outputs that are constant by the interface. No register field reaches
 # above bit 15, and bits 14 and 15 of CONFIG.WEIGHT_WORDS read 0 since it
-# reads 63 (Abeam-DUE interface, Registers). The confidence is 65535 - 64 x
-# abs(last update), so its low six bits are always 1 (Abeam-DUE interface,
-# Disparity words of a tile).
+# reads 63 (Abeam-DUE interface, Registers).
 [[allow]]
 what = "constant_output"
-names = ["apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]",
-  "disp_data[16]", "disp_data[17]", "disp_data[18]", "disp_data[19]", "disp_data[20]", "disp_data[21]"]
-reason = "read data above bit 13 is 0 in every register, and the low six confidence bits are 1, both by the interface"
+names = ["apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "read data above bit 13 is 0 in every register, by the interface"
 
 # Inputs that the bridge does not need. apb_pprot is ignored (Abeam-DUE
 # interface, APB accesses). The bridge takes an access in its setup phase,

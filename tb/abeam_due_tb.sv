@@ -14,10 +14,10 @@ module abeam_due_tb;
   localparam logic [31:0] ENABLE_FLUSH = 32'h3;
 
   // Entries of the model's cases: width, iterations, weight set
-  localparam int ENTRY_COUNT = 12;
-  localparam int ENTRY_WIDTH [ENTRY_COUNT] = '{128, 32, 128, 64, 96, 32, 32, 64, 32, 32, 128, 96};
-  localparam int ENTRY_ITERATIONS [ENTRY_COUNT] = '{8, 8, 8, 8, 8, 1, 2, 1, 1, 3, 1, 2};
-  localparam int ENTRY_SET [ENTRY_COUNT] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0};
+  localparam int ENTRY_COUNT = 14;
+  localparam int ENTRY_WIDTH [ENTRY_COUNT] = '{128, 32, 128, 64, 96, 32, 32, 64, 32, 32, 128, 96, 32, 32};
+  localparam int ENTRY_ITERATIONS [ENTRY_COUNT] = '{8, 8, 8, 8, 8, 1, 2, 1, 1, 3, 1, 2, 8, 8};
+  localparam int ENTRY_SET [ENTRY_COUNT] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0};
 
   // Design ports
   logic core_clk = 1'b0;
@@ -130,6 +130,11 @@ module abeam_due_tb;
   bit disp_waiting = 1'b0;
   logic [31:0] disp_held = '0;
 
+  // Words at the top of the search range, and bits 21:16 between words
+  int top_words = 0;
+  bit top_words_needed = 1'b0;
+  logic [5:0] trust_bits = 6'b111111;
+
   // Feature sender
   int offer_entry = -1;
   int offer_serial = -1;
@@ -154,6 +159,8 @@ module abeam_due_tb;
   bit disp_boundary_stalls = 1'b0;
   int disp_stall = 0;
   int disp_boundary_done = -1;
+  bit disp_turn_stalls = 1'b0;
+  int disp_turn_done = -1;
 
   // APB master
   bit apb_owned = 1'b0;
@@ -305,6 +312,20 @@ module abeam_due_tb;
     end
   endtask
 
+  // A word at disparity 1023 has confidence 0, and bits 21:16 follow it
+  task automatic check_confidence(input logic [31:0] data);
+    bit top;
+    top = data[15:0] == 16'd1023;
+    if (top) top_words++;
+    if ((data[31:16] == 16'd0) != top)
+      fail($sformatf("word %08h: confidence %0d at disparity %0d", data, data[31:16], data[15:0]));
+    if (data[21:16] !== 6'b111111 && data[21:16] !== 6'b000000)
+      fail($sformatf("word %08h: bits 21:16 read %06b, not all equal", data, data[21:16]));
+    else if (data[21:16] !== {6{!top}})
+      fail($sformatf("word %08h: bits 21:16 read %06b at disparity %0d", data, data[21:16], data[15:0]));
+    trust_bits = data[21:16];
+  endtask
+
   task automatic accept_feature();
     feat_taken_count++;
     if (feature_hold_off) fail("feature word accepted while ENABLE is 0 and no tile loads");
@@ -363,10 +384,19 @@ module abeam_due_tb;
     disp_waiting = checks_armed && disp_valid && !disp_ready && core_rst_n && !core_in_reset;
     disp_held = disp_data;
 
+    // Check bits 21:16 in reset and between words. Their synchronous reset acts
+    // one edge after the domain enters reset, so the first four edges are not checked.
+    if (!core_rst_n && core_low_edges >= 5) trust_bits = 6'b111111;
+    if (checks_armed && !disp_valid && (core_rst_n || core_low_edges >= 5) && disp_data[21:16] !== trust_bits)
+      fail($sformatf("disp_data[21:16] reads %06b with disp_valid low, expected %06b", disp_data[21:16], trust_bits));
+
     // Count transfers
     if (flush_window && !feat_ready && !core_ready_low) fail("feat_ready low while FLUSH is 1");
     if (feat_valid && feat_ready && !core_in_reset) accept_feature();
-    if (checks_armed && disp_valid && disp_ready && !core_in_reset) check_disparity(disp_data);
+    if (checks_armed && disp_valid && disp_ready && !core_in_reset) begin
+      check_confidence(disp_data);
+      check_disparity(disp_data);
+    end
 
     // Watchdogs: a run limit, and a limit on cycles with no transfer on any port
     if ((feat_valid && feat_ready) || (disp_valid && disp_ready)) last_progress = core_cycle;
@@ -405,6 +435,18 @@ module abeam_due_tb;
   end
 
   // Disparity receiver
+  function automatic bit next_word_turns();
+    int entry;
+    logic [31:0] word;
+    logic [31:0] next;
+    if (expected_entries.size() == 0) return 1'b0;
+    entry = expected_entries[0];
+    if (output_word + 1 >= 2 * entry_width(entry)) return 1'b0;
+    word = case_expected[expected_offset(entry) + output_word];
+    next = case_expected[expected_offset(entry) + output_word + 1];
+    return (word[15:0] == 16'd1023) != (next[15:0] == 16'd1023);
+  endfunction
+
   always begin
     @(posedge core_clk);
     #(core_skew);
@@ -413,6 +455,11 @@ module abeam_due_tb;
           && output_word == 2 * entry_width(expected_entries[0]) - 1) begin
         disp_boundary_done = expected_serials[0];
         disp_stall = $urandom_range(500, 3000);
+      end else if (disp_turn_stalls && disp_valid && next_word_turns()
+                   && 1024 * expected_serials[0] + output_word != disp_turn_done) begin
+        // Stall a word whose successor turns bits 21:16, so that the two leave back to back
+        disp_turn_done = 1024 * expected_serials[0] + output_word;
+        disp_stall = $urandom_range(150, 600);
       end else if (disp_valid && $urandom_range(0, 399) == 0) begin
         disp_stall = $urandom_range(200, 3000);
       end
@@ -1081,9 +1128,13 @@ module abeam_due_tb;
       plan.push_back(pool[pick]);
       pool.delete(pick);
     end
+    plan.push_back(12);
+    plan.push_back(13);
     plan.push_back(5);
+    top_words_needed = 1'b1;
     gap_mode = 1;
     disp_boundary_stalls = 1'b1;
+    disp_turn_stalls = 1'b1;
     disp_high_percent = 50;
     set_disp_mode(2);
     probing = 1'b1;
@@ -1415,6 +1466,15 @@ module abeam_due_tb;
     $display("run %s: core reset swept over %0d cycles of an access", test_name, cycles + 1);
     reg_write(CTRL, ENABLE);
     check_tile(5);
+
+    // Reset after a tile whose last word is at disparity 1023, so bits 21:16 must rise
+    top_words_needed = 1'b1;
+    check_tile(12);
+    pulse_resets(1'b1, 1'b0, $realtime + 1.0);
+    wait_after_core_reset();
+    reg_write(CTRL, ENABLE);
+    check_tile(5);
+    $display("run %s: core reset after a word at disparity 1023", test_name);
   endtask
 
   // APB reset alone, then an access in the first cycle after it
@@ -1632,6 +1692,8 @@ module abeam_due_tb;
     core_wait(500);
     if (expected_entries.size() != 0) fail($sformatf("%0d tiles still expected at the end", expected_entries.size()));
     reg_expect(STATUS, 32'h0);
+    $display("run %s: %0d words at disparity 1023 taken", test_name, top_words);
+    if (top_words_needed && top_words == 0) fail("no word at disparity 1023 taken");
     $display("run %s: %0d tiles checked, %0d feature words sent", test_name, tiles_checked, feat_taken_count);
     if (errors == 0) $display("BENCH PASS");
     else $display("run %s: %0d failures", test_name, errors);
