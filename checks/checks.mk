@@ -107,19 +107,33 @@ VIEWS_CASES := $(CHECKS_ROOT)/tests/cases/views
 views_check = $(KLAYOUT_PYTHON) $(CHECKS_DIR)/views.py --lef $(1)/abeam_due.lef --liberty $(2) \
   --netlist $(1)/abeam_due.v --pg-netlist $(1)/abeam_due_pg.v --gds $(3)
 
-# An ECO's views are also held to the frozen design's pins
-CHECK_FROZEN_LEF ?=
+# The views are also held to release 1.1's outline and pins
 check-views:
 	$(call run_check,views,$(call views_check,$(CHECK_VIEWS_DIR),$(CHECK_VIEWS_DIR)/abeam_due_ss.lib \
 	  $(CHECK_VIEWS_DIR)/abeam_due_ff.lib,$(CHECK_VIEWS_DIR)/abeam_due.gds) \
-	  $(if $(CHECK_FROZEN_LEF),--frozen-lef $(CHECK_FROZEN_LEF)))
+	  --pin-list $(CHECKS_ROOT)/tests/cases/pins_release_1_1.txt)
 
+# The test abstract is not release 1.1, so it is held to a list written from
+# itself. Its bad ports and M8 shapes fail the check on both lists, and only
+# the list with the moved pin may add a pin finding.
+VIEWS_PINS := $(CHECKS_BAD)/views_pins
 check-views-bad:
 	$(KLAYOUT_PYTHON) $(CHECKS_DIR)/bad_inputs.py gds-on-m8 $(CHECKS_BAD)/views/abeam_due.gds
-	$(call expect_failure,views,$(call views_check,$(VIEWS_CASES),$(VIEWS_CASES)/abeam_due.lib,$(CHECKS_BAD)/views/abeam_due.gds),ports differ.*above M7)
-	@mv $(CHECKS_BAD)/views.log $(CHECKS_BAD)/views_ports.log
-	@mkdir -p $(CHECKS_BAD)/views_frozen
-	sed '0,/RECT  1 0.5 1.544 4/s//RECT  1 0.5 1.544 4.5/' $(VIEWS_CASES)/abeam_due.lef > $(CHECKS_BAD)/views_frozen/frozen.lef
-	cmp -s $(VIEWS_CASES)/abeam_due.lef $(CHECKS_BAD)/views_frozen/frozen.lef && { echo "checks: the moved pin was not written"; exit 1; } || true
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/pin_list.py $(VIEWS_CASES)/abeam_due.lef $(VIEWS_PINS)/pins.txt
 	$(call expect_failure,views,$(call views_check,$(VIEWS_CASES),$(VIEWS_CASES)/abeam_due.lib,$(CHECKS_BAD)/views/abeam_due.gds) \
-	  --frozen-lef $(CHECKS_BAD)/views_frozen/frozen.lef,pins differ from the frozen)
+	  --pin-list $(VIEWS_PINS)/pins.txt,ports differ.*above M7)
+	@if tail -n 1 $(CHECKS_BAD)/views.log | grep -q "pins differ"; then \
+	  echo "checks: views found pins that differ from the unmoved list"; exit 1; fi
+	@grep -q "^views: macro abeam_due, 4 by 4.5 um, 8 pins and 8 shapes as in the list pins.txt$$" $(CHECKS_BAD)/views.log \
+	  || { echo "checks: views did not match the pins of the unmoved list"; exit 1; }
+	@echo "checks: views matched the unmoved list's 8 pins"
+	@mv $(CHECKS_BAD)/views.log $(CHECKS_BAD)/views_ports.log
+# Move core_clk 0.5 um along the south edge
+	sed 's/^pin core_clk input M5 2.000 0.000 2.024 0.084$$/pin core_clk input M5 2.500 0.000 2.524 0.084/' \
+	  $(VIEWS_PINS)/pins.txt > $(VIEWS_PINS)/pins_moved.txt
+	@! cmp -s $(VIEWS_PINS)/pins.txt $(VIEWS_PINS)/pins_moved.txt || { echo "checks: the moved pin was not written"; exit 1; }
+	$(call expect_failure,views,$(call views_check,$(VIEWS_CASES),$(VIEWS_CASES)/abeam_due.lib,$(CHECKS_BAD)/views/abeam_due.gds) \
+	  --pin-list $(VIEWS_PINS)/pins_moved.txt,pins differ from the list pins_moved.txt (1);)
+	@grep -q "^views:   pin core_clk has M5 2 0 2.024 0.084 in the LEF, M5 2.5 0 2.524 0.084 in" $(CHECKS_BAD)/views.log \
+	  || { echo "checks: views did not name the moved pin core_clk"; exit 1; }
+	@mv $(CHECKS_BAD)/views.log $(CHECKS_BAD)/views_pins.log

@@ -64,28 +64,6 @@ def read_lef(path):
     return name, (float(size.group(1)), float(size.group(2))), signals, supplies, layers
 
 
-def read_pin_shapes(path):
-    """Each pin of the abstract with its port shapes, as (layer, rectangle) pairs."""
-    text = read(path)
-    macro = re.search(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.DOTALL | re.MULTILINE)
-    if not macro:
-        fail("unparsed LEF", f"{path} has no MACRO")
-    pins = {}
-    for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", macro.group(2), re.DOTALL | re.MULTILINE):
-        shapes = set()
-        layer = None
-        for line in pin_body.splitlines():
-            words = line.replace(";", " ").split()
-            if words[:1] == ["LAYER"]:
-                layer = words[1]
-            elif words[:1] == ["RECT"]:
-                if layer is None:
-                    fail("unparsed LEF", f"{path}: pin {pin} has a RECT before any LAYER")
-                shapes.add((layer, tuple(round(float(value), 4) for value in words[1:5])))
-        pins[pin] = shapes
-    return pins
-
-
 def liberty_groups(text, path):
     # List (depth, kind, name, start, end) of every group, by brace depth
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.DOTALL)
@@ -204,6 +182,61 @@ def compare_ports(reference_name, reference, other_name, other):
     return findings
 
 
+def length(value):
+    return f"{value.normalize():f}"
+
+
+def shape_text(shape):
+    layer, rectangle = shape
+    return f"{layer} {' '.join(map(length, rectangle))}"
+
+
+def compare_pin_list(lef, pin_list):
+    from pin_list import PinListError, abstract_in_micrometres, pin_order, read_abstract, read_pin_list
+
+    try:
+        listing = read_pin_list(pin_list)
+    except PinListError as error:
+        fail("unparsed pin list", str(error))
+    try:
+        abstract = abstract_in_micrometres(read_abstract(lef))
+    except PinListError as error:
+        fail("unparsed LEF", str(error))
+    release = listing["label"]
+    print(f"views: {pin_list}: {listing['title'][2:]}")
+    outline = []
+    findings = []
+
+    # Macro name and outline
+    if abstract["name"] != listing["name"]:
+        outline.append(f"the macro is {abstract['name']} in the LEF, {listing['name']} in {release}")
+    if abstract["size"] != listing["size"]:
+        outline.append(f"the outline is {' by '.join(map(length, abstract['size']))} um in the LEF, "
+                        f"{' by '.join(map(length, listing['size']))} um in {release}")
+
+    # Pins by name, direction, layer and rectangle
+    pins, listed = abstract["pins"], listing["pins"]
+    for pin in sorted(pins.keys() | listed.keys(), key=pin_order):
+        if pin not in pins:
+            findings.append(f"pin {pin} is in {release}, not in the LEF")
+        elif pin not in listed:
+            findings.append(f"pin {pin} is in the LEF, not in {release}")
+        elif pins[pin]["direction"] != listed[pin]["direction"]:
+            findings.append(f"pin {pin} is {pins[pin]['direction']} in the LEF, {listed[pin]['direction']} in {release}")
+        elif pins[pin]["shapes"] != listed[pin]["shapes"]:
+            here = [shape for shape in pins[pin]["shapes"] if shape not in listed[pin]["shapes"]]
+            there = [shape for shape in listed[pin]["shapes"] if shape not in pins[pin]["shapes"]]
+            counts = (len(pins[pin]["shapes"]), len(listed[pin]["shapes"]))
+            findings.append(f"pin {pin} has {', '.join(map(shape_text, here[:2])) or 'no other shape'} in the LEF, "
+                            f"{', '.join(map(shape_text, there[:2])) or 'no other shape'} in {release}"
+                            + (f", {counts[0]} shapes against {counts[1]}" if counts[0] != counts[1] else ""))
+    if not outline and not findings:
+        shapes = sum(len(entry["shapes"]) for entry in pins.values())
+        print(f"views: macro {abstract['name']}, {' by '.join(map(length, abstract['size']))} um, "
+              f"{len(pins)} pins and {shapes} shapes as in {release}")
+    return release, outline, findings
+
+
 def read_gds(path, tech_file, cell_gds):
     try:
         import klayout.db as kdb
@@ -252,7 +285,7 @@ def main():
     parser.add_argument("--pg-netlist", required=True, help="netlist with supply pins")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--tech", help="KLayout technology file, default the ASAP7 platform's")
-    parser.add_argument("--frozen-lef", help="abstract of the frozen design, whose pins an ECO must keep")
+    parser.add_argument("--pin-list", help="pin list of a released abstract, whose outline and pins the LEF must keep")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -289,20 +322,18 @@ def main():
     else:
         print("views: the LEF, the timing models and both netlists have the same ports, directions and widths")
 
-    # Pins of an ECO equal to the frozen design's, shape for shape
-    if args.frozen_lef:
-        frozen_name, frozen_size, *_ = read_lef(args.frozen_lef)
-        frozen = read_pin_shapes(args.frozen_lef)
-        pins = read_pin_shapes(args.lef)
-        differ = sorted(pin for pin in set(frozen) | set(pins) if frozen.get(pin) != pins.get(pin))
-        for pin in differ[:10]:
-            print(f"views:   pin {pin}: {len(pins.get(pin, ()))} shapes here, {len(frozen.get(pin, ()))} in the frozen design")
-        if frozen_size != size or frozen_name != name:
-            failures.append(f"the frozen design is {frozen_name}, {frozen_size[0]} by {frozen_size[1]} um")
-        if differ:
-            failures.append(f"pins differ from the frozen design's ({len(differ)})")
-        else:
-            print(f"views: {len(pins)} pins with the same shapes as in the frozen design's abstract {args.frozen_lef}")
+    # Outline and pins equal to the released abstract's, shape for shape
+    release = None
+    if args.pin_list:
+        release, outline_findings, pin_findings = compare_pin_list(args.lef, args.pin_list)
+        for finding in outline_findings + pin_findings[:12]:
+            print(f"views:   {finding}")
+        if len(pin_findings) > 12:
+            print(f"views:   and {len(pin_findings) - 12} more pins")
+        if outline_findings:
+            failures.append(f"the outline differs from {release}")
+        if pin_findings:
+            failures.append(f"pins differ from {release} ({len(pin_findings)})")
 
     # Nothing above M7 in the abstract
     above = [f"{layer} ({', '.join(sorted(where)[:3])})" for layer, where in sorted(lef_layers.items())
@@ -340,9 +371,9 @@ def main():
 
     if failures:
         fail(f"{len(failures)} findings", "; ".join(failures))
-    frozen_note = ", pins as in the frozen design" if args.frozen_lef else ""
+    release_note = f", outline and pins as in {release}" if release else ""
     print(f"PASS views: same ports in {2 + len(args.liberty)} views and the LEF, nothing above M7 in the LEF or the GDS"
-          f"{frozen_note}")
+          f"{release_note}")
 
 
 if __name__ == "__main__":

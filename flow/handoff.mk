@@ -34,7 +34,8 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST
 HANDOFF_RESULTS = $(addprefix $(HANDOFF_ROUTE)/,final.odb final.gds final_ss.spef final_ff.spef stamps/timing.md5) \
   $(HANDOFF_REPORT) $(foreach rail,VDD VSS,$(HANDOFF_SIGNOFF)/ir/$(rail).voltage.csv)
 HANDOFF_SOURCES = $(addprefix $(PROJECT_ROOT)/,constraints/func.sdc constraints/shift.sdc signoff/power_sources.toml \
-  flow/tech/seven_metal.py flow/scripts/handoff.tcl flow/handoff.mk checks/views.py) \
+  flow/tech/seven_metal.py flow/scripts/handoff.tcl flow/handoff.mk checks/views.py checks/pin_list.py \
+  tests/cases/pins_release_1_1.txt) \
   $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef
 HANDOFF_INPUTS = $(HANDOFF_RESULTS) $(HANDOFF_SOURCES)
 
@@ -136,7 +137,7 @@ $(HANDOFF_IR) &: $(HANDOFF_STAMPS)/judged
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS)
 	set -o pipefail; $(FLOW_PYTHON) $(PROJECT_ROOT)/checks/views.py --lef $(HANDOFF_DIR)/abeam_due.lef \
 	  --liberty $(HANDOFF_TIMING) --netlist $(HANDOFF_DIR)/abeam_due.v --pg-netlist $(HANDOFF_DIR)/abeam_due_pg.v \
-	  --gds $(HANDOFF_GDS) 2>&1 | tee $(HANDOFF_WORK)/logs/views.log
+	  --gds $(HANDOFF_GDS) --pin-list $(PROJECT_ROOT)/tests/cases/pins_release_1_1.txt 2>&1 | tee $(HANDOFF_WORK)/logs/views.log
 	@{ echo "# Abeam-DUE hand-off views: file, commit, run, sha256"; \
 	  cd $(HANDOFF_DIR) && for file in $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)); do \
 	    echo "$$file $(HANDOFF_COMMIT) $(HANDOFF_RUN) $$(sha256sum < $$file | cut -d' ' -f1)"; \
