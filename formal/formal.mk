@@ -1,7 +1,7 @@
 # Proofs of the mutation check's survivors, outside CI
 
 FORMAL_OUT := build/formal
-FORMAL_TASK := $(PYTHON) formal/sby_task.py --record $(FORMAL_OUT)/results.txt
+FORMAL_TASK := FORMAL_OUT=$(FORMAL_OUT) $(PYTHON) formal/sby_task.py --record $(FORMAL_OUT)/results.txt
 FORMAL_READ := -j 1 --ignore-timing --blackboxed-module clock_gate
 
 # Survivor 101: MAC array, pooler and activation

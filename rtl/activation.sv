@@ -98,8 +98,16 @@ module activation #(
   logic signed [7:0] bias_z [16];
   logic signed [7:0] bias_q [16];
   logic signed [7:0] bias_h;
+  logic              bias_clock;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_bias_gate (
+    .clk         (clk),
+    .enable      (bias_load[0] | bias_load[1] | reset),
+    .test_enable (scan_en),
+    .gated_clk   (bias_clock)
+  );
+
+  always_ff @(posedge bias_clock) begin
     if (reset) begin
       for (int i = 0; i < 16; i++) begin
         bias_r[i] <= '0;
@@ -125,8 +133,16 @@ module activation #(
 
   // Sample h with the first R result
   logic signed [7:0] state [16];
+  logic              state_clock;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      ((acc_valid && acc_tag[1:0] == GATE_R && !acc_tag[2]) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (state_clock)
+  );
+
+  always_ff @(posedge state_clock) begin
     if (acc_valid && acc_tag[1:0] == GATE_R && !acc_tag[2]) begin
       for (int i = 0; i < 16; i++) begin
         state[i] <= h_in[8*i +: 8];
@@ -195,8 +211,16 @@ module activation #(
   logic [3:0]               arg_base;
   logic                     arg_last;
   logic signed [11:0]       arg [GROUP];
+  logic                     arg_clock;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_arg_gate (
+    .clk         (clk),
+    .enable      (sum_valid | sum_second | reset),
+    .test_enable (scan_en),
+    .gated_clk   (arg_clock)
+  );
+
+  always_ff @(posedge arg_clock) begin
     if (sum_valid || sum_second) begin
       for (int j = 0; j < GROUP; j++) begin
         logic signed [16:0] value;
@@ -227,8 +251,16 @@ module activation #(
   logic                     curve_last;
   logic [8:0]               curve [GROUP];
   logic                     curve_negative [GROUP];
+  logic                     curve_clock;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_curve_gate (
+    .clk         (clk),
+    .enable      (arg_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (curve_clock)
+  );
+
+  always_ff @(posedge curve_clock) begin
     if (arg_valid) begin
       for (int j = 0; j < GROUP; j++) begin
         curve[j] <= sigmoid_magnitude(arg[j]);
@@ -256,8 +288,16 @@ module activation #(
   logic [8:0]               factor_a [GROUP];
   logic signed [8:0]        factor_b [GROUP];
   logic [8:0]               update [16];
+  logic                     factor_clock;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (curve_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (factor_clock)
+  );
+
+  always_ff @(posedge factor_clock) begin
     if (curve_valid) begin
       for (int j = 0; j < GROUP; j++) begin
         logic [8:0]        sigmoid;
@@ -297,8 +337,16 @@ module activation #(
   logic [3:0]               product_base;
   logic                     product_last;
   logic signed [17:0]       product [GROUP];
+  logic                     product_clock;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (factor_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     if (factor_valid) begin
       for (int j = 0; j < GROUP; j++) begin
         logic signed [9:0] rate;
@@ -321,6 +369,8 @@ module activation #(
 
   // Stage 6: rh and the blended hidden state
   logic [7:0]               blended [GROUP];
+  logic                     rh_clock;
+  logic                     hidden_clock;
 
   always_comb begin
     for (int j = 0; j < GROUP; j++) begin
@@ -328,9 +378,23 @@ module activation #(
     end
   end
 
+  clock_gate u_rh_gate (
+    .clk         (clk),
+    .enable      ((product_valid && product_gate == GATE_R) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (rh_clock)
+  );
+
+  clock_gate u_hidden_gate (
+    .clk         (clk),
+    .enable      ((product_valid && product_gate == GATE_Q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (hidden_clock)
+  );
+
   // Write each byte under a constant index, because Yosys's reading of a
   // part-select at a variable base kept only the first byte
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rh_clock) begin
     if (product_valid && product_gate == GATE_R) begin
       for (int k = 0; k < 16; k++) begin
         if (k >= int'(product_base) && k < int'(product_base) + GROUP) begin
@@ -346,7 +410,7 @@ module activation #(
     if (PASSES > 1) begin : g_two_passes
       logic [7:0] first_pass [OUTPUTS];
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge hidden_clock) begin
         if (product_valid && product_gate == GATE_Q) begin
           for (int k = 0; k < 16; k++) begin
             if (k >= int'(product_base) && k < int'(product_base) + GROUP) begin
@@ -365,7 +429,7 @@ module activation #(
         end
       end
     end else begin : g_one_pass
-      always_ff @(posedge clk) begin
+      always_ff @(posedge hidden_clock) begin
         if (product_valid && product_gate == GATE_Q) begin
           for (int k = 0; k < 16; k++) begin
             if (k >= int'(product_base) && k < int'(product_base) + GROUP) begin
@@ -391,8 +455,24 @@ module activation #(
   logic        seed_valid;
   logic [8:0]  seed [16];
   logic        seed_negative [16];
+  logic        seed_clock;
+  logic        init_hidden_clock;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (init_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clock)
+  );
+
+  clock_gate u_init_hidden_gate (
+    .clk         (clk),
+    .enable      (seed_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (init_hidden_clock)
+  );
+
+  always_ff @(posedge seed_clock) begin
     if (init_valid) begin
       for (int i = 0; i < 16; i++) begin
         seed[i] <= sigmoid_magnitude(12'($signed(init_context[8*i +: 8])) <<< 2);
@@ -401,7 +481,7 @@ module activation #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge init_hidden_clock) begin
     if (seed_valid) begin
       for (int i = 0; i < 16; i++) begin
         init_hidden[8*i +: 8] <= half_tanh(seed[i], seed_negative[i]);
@@ -428,6 +508,7 @@ module activation #(
   logic [9:0]         clamp_new;
   logic [9:0]         clamp_old;
   logic [7:0]         clamp_pixel;
+  logic               disparity_clock;
 
   always_ff @(posedge clk) begin
     if (head_valid) begin
@@ -453,7 +534,14 @@ module activation #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_disparity_gate (
+    .clk         (clk),
+    .enable      (clamp_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (disparity_clock)
+  );
+
+  always_ff @(posedge disparity_clock) begin
     if (clamp_valid) begin
       disparity_word[31:16] <= 16'({6'b0, clamp_new}) - 16'({6'b0, clamp_old});
       disparity_word[15:0] <= {6'b0, clamp_new};

@@ -1113,7 +1113,16 @@ module sequencer #(
   end
 
   // Hold the word beside the memory, then form the confidence at the port
-  always_ff @(posedge clk) begin
+  logic output_word_clock;
+
+  clock_gate u_output_word_gate (
+    .clk         (clk),
+    .enable      (output_arrived | reset),
+    .test_enable (scan_en),
+    .gated_clk   (output_word_clock)
+  );
+
+  always_ff @(posedge output_word_clock) begin
     if (output_arrived) begin
       output_word <= disparity_rdata;
     end
