@@ -121,3 +121,26 @@ what = "unread_input"
 names = ["apb_penable", "apb_pprot"]
 reason = "apb_pprot is ignored by the interface; the bridge starts an access on apb_psel and ends it with apb_pready"
 
+
+# Goals of release 1.2, derived in the specification (Power). Power is the
+# sustained workload's, and no throughput is traded for it.
+[[goal]]
+figure = "power_mw"
+max = 84.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 7.03
+
+[[goal]]
+figure = "bench_row_pair_cycles"
+max = 243272
+
+# Sign-off margins kept after power recovery
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

@@ -37,11 +37,50 @@ foreach inst [$block getInsts] {
 }
 progress "disconnected [llength $sram_clocks] SRAM clocks"
 
-# Build one tree per clock
+# Build one tree per clock. The clusters are sized from the register spread
+# (specification, Clock tree), because the builder's own choice of 10 sinks
+# gave 881 leaf buffers of 9.6 sinks each, most of the clock power. The
+# builder sizes each level from the buffer list, with BUFx12 at the root.
 progress "clock_tree_synthesis"
-clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
-  -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Hang every register on a leaf net. The builder leaves a lone register on a
+# branch net now and then (u_sequencer.capture_pixel[1] in route-11 and
+# route-12, the worst clock pin); it moves to the nearest leaf below.
+set rehung {}
+foreach net [$block getNets] {
+  set leaves {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clkload* [$inst getName]] || [string match ICG* $master] || [$iterm getMTerm] eq "NULL"} continue
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [string match *leaf* [$output getName]]} { lappend leaves $inst }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks] || [llength $sinks] == [llength [$net getITerms]] - 1} continue
+  foreach sink $sinks {
+    set register [$sink getInst]
+    set nearest ""
+    foreach leaf $leaves {
+      set distance [expr {abs([centre_x $leaf] - [centre_x $register]) + abs([centre_y $leaf] - [centre_y $register])}]
+      if {$nearest eq "" || $distance < $best} { set nearest $leaf; set best $distance }
+    }
+    if {$nearest eq ""} continue
+    $sink disconnect
+    $sink connect [[$nearest findITerm Y] getNet]
+    lappend rehung "[$register getName] from [$net getName] to [[[$nearest findITerm Y] getNet] getName]"
+  }
+}
+progress "hung [llength $rehung] registers on leaf nets"
 
 # Move stray leaf buffers to their registers. The tree puts a leaf buffer at
 # its branch point, and where that falls on an SRAM it is pushed to the
@@ -101,6 +140,8 @@ estimate_parasitics -placement
 
 # Report the tree before repair
 file delete $report
+report_line $report "registers moved from branch nets to leaf nets: [llength $rehung]"
+foreach line $rehung { report_line $report "  $line" }
 report_line $report "leaf buffers moved to their registers: [llength $moved_leaves]"
 foreach line $moved_leaves { report_line $report "  $line" }
 report_clock_skew >> $report
@@ -116,7 +157,7 @@ progress "repair_timing -setup"
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 progress "repair_timing -hold"
 set before [llength [$block getInsts]]
-repair_hold $hold_margin
+repair_hold $hold_margin $scan_hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 progress "inserted $hold_buffers hold buffers"
 

@@ -56,29 +56,52 @@ proc tns_at {corner} {
 # cells among them, and BUFx2 alone took 5,933 hold buffers at the tree in
 # run route-4; with HB cells the same repair took 2,928 but left input
 # paths whose setup budget has no room for a 44 ps delay cell.
-proc repair_hold {margin} {
+# Scan inputs may take a margin of their own: they are held out of the
+# first repair and repaired to theirs after it.
+proc repair_hold {margin {scan_margin ""}} {
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  set scan_inputs [get_pins -quiet -hierarchical */SI]
+  if {$scan_margin ne "" && [llength $scan_inputs]} {
+    set_false_path -hold -to $scan_inputs
+  }
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $margin
   set_dont_use $delay_cells
   repair_timing -hold -hold_margin $margin
+  if {$scan_margin ne "" && [llength $scan_inputs]} {
+    unset_path_exceptions -hold -to $scan_inputs
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $scan_margin
+    set_dont_use $delay_cells
+    repair_timing -hold -hold_margin $scan_margin
+  }
 }
 
 # Clock tree
 set cts_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 30
+set cts_cluster_diameter 40.0
 set sram_clock_lead 40.0
 set setup_margin 0.0
 
 # Routing
 set route_adjustment 0.10
 
-# Hold margins. In run route-4 the routed wires took hold at FF 19 ps below
-# the global-route figure, at SRAM address inputs worst, so the tree and
-# global route repair to 20 ps and the ECO on the routed database to 10 ps.
-# The tree stage repairs on placement estimates, in seconds; the same
-# repair on global-route parasitics took over half an hour for the 3,469
-# endpoints between 10 and 20 ps, so the tree stage takes the full margin.
+# Hold margins. On route-12's databases, the hold slack at FF of endpoints
+# within 40 ps of the tree stage's margin fell by 6.3 ps on the routed wires
+# at the 99th percentile for scan inputs and by 14.2 ps for the others. The
+# tree and global-route stages repair scan inputs to 12 ps and the rest to
+# 20 ps, so that 99% of each class keeps the +5 ps that sign-off must show;
+# the ECO on the routed wires, whose slack equals sign-off's, repairs what
+# is left to 10 ps. A scan hop inside one leaf net has 15 to 20 ps of its
+# own, so the 20 ps margin of release 1.1 gave about 3,000 scan inputs a
+# delay cell each. The tree stage repairs on placement estimates, in
+# seconds; the same repair on global-route parasitics took over half an
+# hour for the 3,469 endpoints between 10 and 20 ps, so the tree stage
+# takes the full margin.
 set hold_margin 20.0
+set scan_hold_margin 12.0
 set eco_hold_margin 10.0
 
 # Count the hold buffers by the class of the endpoints that they delay:
