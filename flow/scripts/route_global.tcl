@@ -35,7 +35,7 @@ progress "repair on the global routes"
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 set before [llength [$block getInsts]]
-repair_hold $hold_margin
+repair_hold $hold_margin $scan_hold_margin
 report_line $report "hold buffers inserted: [expr {[llength [$block getInsts]] - $before}]"
 report_hold_buffers $report
 detailed_placement
