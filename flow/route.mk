@@ -86,6 +86,26 @@ $(ECO_DB): $(ROUTE_STAMPS)/eco.md5
 	$(call run_route_stage,eco_extract)
 	$(call run_route_stage,eco)
 
+# Power recovery on the ECO's wires. SLVT logic cells with setup slack become
+# LVT, whose cells have the same outline and pins, so nothing is routed
+# again. Extraction runs in a session of its own, as for the ECO.
+RECOVER_DB := $(ROUTE_DIR)/recover.odb
+
+.PHONY: route-recover
+route-recover: $(RECOVER_DB)
+
+$(ROUTE_STAMPS)/recover.md5: $(ECO_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/recover.tcl \
+  $(PROJECT_ROOT)/constraints/func.sdc flow-always
+	$(content_stamp)
+
+$(RECOVER_DB): $(ROUTE_STAMPS)/recover.md5
+	mkdir -p $(ROUTE_DIR)/logs && cd $(ROUTE_DIR) && env $(ROUTE_ENV) RECOVER_STEP=extract \
+	  $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(PROJECT_ROOT)/flow/scripts/recover.tcl 2>&1 | tee $(ROUTE_DIR)/logs/recover_extract.log
+	$(call run_route_stage,recover)
+
+$(RECOVER_DB): SHELL := /bin/bash
+$(RECOVER_DB): .SHELLFLAGS := -o pipefail -c
+
 # Final DEF and netlist, then the final database read back from the DEF
 FINAL_DB := $(ROUTE_DIR)/final.odb
 FINAL_DEF := $(ROUTE_DIR)/final.def
@@ -94,7 +114,7 @@ FINAL_NETLIST := $(ROUTE_DIR)/final.v
 .PHONY: route-final
 route-final: $(FINAL_DB)
 
-$(ROUTE_STAMPS)/finish.md5: $(ECO_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/finish.tcl $(PROJECT_ROOT)/flow/scripts/fill.tcl flow-always
+$(ROUTE_STAMPS)/finish.md5: $(RECOVER_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/finish.tcl $(PROJECT_ROOT)/flow/scripts/fill.tcl flow-always
 	$(content_stamp)
 
 $(FINAL_DEF): $(ROUTE_STAMPS)/finish.md5

@@ -4,7 +4,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $project_root/flow/scripts/route_setup.tcl
 source $project_root/flow/scripts/fill.tcl
 read_process_libraries SS
-read_db $run_dir/eco.odb
+read_db $run_dir/recover.odb
 
 # Write the DEF before any extraction, which would drop the router's patches
 write_def $run_dir/final.def
