@@ -45,12 +45,16 @@ ci:
 # Sign-off: every result from the checkout to GDS, then the sign-off
 # command and the project's own checks on the same results. All of them
 # run, and the target fails if any failed.
+# SIGNOFF_FLAGS=--release holds the run to the release bars, and
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_THREADS := 8
 SIGNOFF_OUT := build/signoff/abeam_due
+SIGNOFF_FLAGS ?=
 
 signoff-run:
 	@mkdir -p build/signoff
-	set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/abeam_due.log
+	set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 \
+	  | tee build/signoff/abeam_due.log
 
 signoff: route route-power-sources
 	@status=0; \

@@ -226,11 +226,11 @@ Feature input                                   330 ps minus uncertainty to the 
 Clock tree
 ----------
 
-Each clock has one tree of BUFx12 cells from the stock tree builder, routed on M4 and above and estimated with M5's resistance. The SRAMs are taken off the tree before it is built. Each SRAM's clock gate is then hung on the register tree by a buffer chain of its own, from the tree buffer whose arrival puts the macro's clock pin 40 ps ahead of the mean arrival at the registers that drive the macro's inputs. The lead is measured at the macro's pin, with the gate (ICGx4) in the path, and it gives the macro's read data and setup more time at the cost of hold at its inputs.
+Each clock has one tree from the stock tree builder, routed on M4 and above and estimated with M5's resistance. The root and upper levels are BUFx12, and the builder sizes each level from BUFx4, BUFx6f, BUFx8 and BUFx12 by its load, which makes most leaf buffers BUFx8. The SRAMs are taken off the tree before it is built. Each SRAM's clock gate is then hung on the register tree by a buffer chain of its own, from the tree buffer whose arrival puts the macro's clock pin 40 ps ahead of the mean arrival at the registers that drive the macro's inputs. The lead is measured at the macro's pin, with the gate (ICGx4) in the path, and it gives the macro's read data and setup more time at the cost of hold at its inputs.
 
-The leaf clusters are the builder's own, which picks 10 to 30 registers and a diameter of up to 50 um for each clock. The registers are dense enough for that: in the placement of run route-8 a circle of 20 um around a register held a median of 117 registers. Clusters bounded at 20 registers and 20 um, so that none could hold registers on both sides of an SRAM column (16.7 um wide, 20.7 um with its halos), spread the ``core_clk`` arrivals over 141 ps at SS against 98 ps, and were not kept (run tree-1).
+A leaf cluster holds up to 30 registers within a diameter of 40 um. The register spread sets these figures. In the placement of run route-8 a circle of 20 um around a register held a median of 117 registers, so a 40 um cluster is filled by registers of one gated group, and its leaf net then carries about 30 clock pins and 30 fF, which a BUFx8 drives at about 45 ps at TT. Larger clusters (40 registers, or 60 um) let a leaf net reach 160 ps at the weight staging registers, and smaller ones cost clock power, which is mostly the leaf buffers' own. With the builder's own choice of 10 registers and 50 um, release 1.1 had 881 leaf buffers of 9.6 registers each, all BUFx12, and its tree took 8.8 mW of the sustained workload's 87.8 mW (run tree-2).
 
-The builder places a leaf buffer at its branch point, and a branch point that falls on an SRAM is pushed to the macro's edge. Where that is the edge away from the registers, the leaf net must run round or over the macro, and in run route-8 two such nets broke the clock slew limit. After the tree is built, every leaf buffer that lies more than 5 um outside its registers' bounding box is therefore moved to their median point, with its dummy loads, before legalization. The move lengthens the upper tree net above it, which is driven by a BUFx12 and routed on M5 and above.
+The builder places a leaf buffer at its branch point, and a branch point that falls on an SRAM is pushed to the macro's edge. Where that is the edge away from the registers, the leaf net must run round or over the macro, and in run route-8 two such nets broke the clock slew limit. After the tree is built, every leaf buffer that lies more than 5 um outside its registers' bounding box is therefore moved to their median point, with its dummy loads, before legalization. The move lengthens the upper tree net above it, which is driven by a BUFx12 and routed on M5 and above. The builder also leaves a register now and then on a net that drives tree buffers (``u_sequencer.capture_pixel[1]``, the worst clock pin of release 1.1). Every such register is moved onto the leaf net of the nearest leaf buffer below that net.
 
 The tree is built to these targets, which the flow's own report of the clock tree stage measures at the registers (mean of early and late arrival, clock gates and SRAMs left out):
 
@@ -246,7 +246,9 @@ Clock pin slew at TT                   54 ps        60 ps limit less 10%
 Port register arrival from the mean    47.15 ps     5% of the period, at SS, TT and FF
 ====================================== ============ ==========================================
 
-The second target is met by the order of the chains, not by the tree. After the tree is built, each chain is ordered again leaf net by leaf net, so that a shift path runs between flops on one leaf net. A leaf net's flops arrive within a few ps of each other. Note that any hold margin in the repair comes on top of the 15 ps, so with a margin of 20 ps nearly every shift path still gets one delay cell.
+The second target is met by the order of the chains, not by the tree. After the tree is built, each chain is ordered again leaf net by leaf net, so that a shift path runs between flops on one leaf net. A leaf net's flops arrive within a few ps of each other, and a shift path between two of them has 15 to 20 ps of hold slack at FF without any delay cell.
+
+Hold is repaired at the tree and at global route on estimated wires, so the repair keeps a margin for what the routed wires take away. The margin is set by class from route-12's databases, where the hold slack at FF of endpoints near the margin fell from the tree stage to the final wires by 6.3 ps for scan inputs and 14.2 ps for data inputs at the 99th percentile (run tree-2). With sign-off's goal of +5 ps, scan inputs are repaired to 12 ps and every other endpoint to 20 ps. The ECO on the routed wires, whose timing equals sign-off's, repairs what is left to 10 ps. Release 1.1 repaired every endpoint to 20 ps, and about 3,000 shift paths took a delay cell each for it. Their wires switched in the functional mode too, because each scan input hangs on the previous flop's output.
 
 The last flop of a chain is the register of its ``scan_out`` port, and the port registers are measured against the mean clock arrival at all registers of their clock. Each ``core_clk`` chain therefore ends on the register nearest its ``scan_out`` pin among the ungated registers whose arrival at SS lies within 10 ps of the mean, or else among all its registers within 5 ps. Ungated registers are preferred because their arrival follows the mean at every corner. Chain 0 runs through the MAC array, which holds only two ungated registers, so it ends on a gated lane register. The first flop of each chain stays as stitched.
 
