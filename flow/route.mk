@@ -44,6 +44,10 @@ $(ROUTE_STAMPS)/cts.md5: $(ROUTE_PLACED) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/s
   $(FLOW_BUILD)/scan_chains.txt $(PROJECT_ROOT)/constraints/func.sdc flow-always
 	$(content_stamp)
 
+# The tree stage runs on one thread. On 12 threads, optimize_mirroring
+# turned one of two SRAM clock taps or the other from run to run, and the
+# global route then gave other guides for 3,348 nets (run grt-repeat).
+$(CTS_DB): ROUTE_THREADS := 1
 $(CTS_DB): $(ROUTE_STAMPS)/cts.md5
 	$(call run_route_stage,cts)
 
