@@ -243,7 +243,15 @@ for {set round 1} {$round <= 2} {incr round} {
   # Keep 10 ps of setup in hand for the nets routed again: on the routed
   # database of run route-4 a repair to 0 ps came out at -12.7 ps once 11,440
   # nets beside the new cells were routed again
-  repair_timing -setup -setup_margin 10.0 -skip_last_gasp
+  # Fall back to sizing alone where the resizer can't rebuild a net's global
+  # route from its wires. In the release 1.2 baseline it stopped so on a
+  # register output of nine loads (RSZ-0074), and only its buffering moves
+  # build such routes.
+  if {[catch {repair_timing -setup -setup_margin 10.0 -skip_last_gasp} message]} {
+    if {![string match *RSZ-0074* $message]} { error $message }
+    report_line $report "round $round, setup repair stopped with RSZ-0074, repaired again by sizing alone"
+    repair_timing -setup -setup_margin 10.0 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  }
   set count [llength [$block getInsts]]
   repair_hold $eco_hold_margin
   report_line $report "round $round, hold buffers inserted: [expr {[llength [$block getInsts]] - $count}]"
