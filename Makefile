@@ -17,12 +17,14 @@ help:
 	@echo "make place        floorplan, grid, scan swap and placement"
 	@echo "make route        clock tree, routing, fill, GDS, routed timing and picture"
 	@echo "make signoff      everything from the checkout to GDS, then signoff and the own checks"
+	@echo "make power-groups power by group from sign-off's power table"
 	@echo "make ci           what CI runs"
 
 -include model/model.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/handoff.mk
+-include flow/power.mk
 -include checks/checks.mk
 -include formal/formal.mk
 
@@ -59,6 +61,7 @@ signoff-run:
 signoff: route route-power-sources
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
+	$(MAKE) power-groups || status=1; \
 	$(MAKE) -k checks checks-selftest route-gds-check-fails || status=1; \
 	grep -E '^SIGNOFF' build/signoff/abeam_due.log || status=1; \
 	echo "signoff: own checks and sign-off done, status $$status"; \
