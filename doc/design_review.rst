@@ -113,3 +113,28 @@ Second review
      - High
      - A tile is 6W + 128 words: 320, 512, 704 and 896 at the four widths.
      - ``test=widths``.
+
+Power changes of release 1.2
+----------------------------
+
+Release 1.2 puts twelve more register groups behind clock gates and changes no unit's behaviour at its ports. These are the cases in which such a gate could change it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - Reset of a gated register. ``bias_r`` and its neighbours have a synchronous reset and load on ``bias_load``. Behind a gate enabled by ``bias_load`` alone they get no edge while the core is in reset, and keep the previous tile's biases after a core reset in mid-tile, as finding 5 showed for the input stage.
+     - High
+     - Every new gate's enable is its group's load condition ORed with the core reset.
+     - ``test=core_reset`` and ``test=both_resets``, the four-state check, and a miter of the activation unit and the sequencer against their release 1.1 RTL (record power-1), which failed on a bias gate without the reset term.
+   * - 19
+     - A gated group that is read in the cycle it loads. ``factor_a`` takes ``update`` in the same edge that ``update`` loads for the Z gate. If the two were behind different gates with different enables, one could miss its edge.
+     - Medium
+     - ``factor_a``, ``factor_b``, ``update`` and their tags share one gate, enabled by ``curve_valid``, the condition of the block that writes them.
+     - ``test=workload`` and the mutation check (30 of 30 and 18 of 20 caught).

@@ -1,7 +1,7 @@
 Abeam-DUE interface
 ===================
 
-Abeam-DUE is driven by three ports: a feature stream in, a disparity stream out and an APB4 register port. This document gives what is seen at the pins and registers of release 1.1, fully enough to verify the block from it. The arithmetic that turns features into disparities is given in the specification (Abeam-DUE specification, section Function).
+Abeam-DUE is driven by three ports: a feature stream in, a disparity stream out and an APB4 register port. This document gives what is seen at the pins and registers of release 1.2, fully enough to verify the block from it. The arithmetic that turns features into disparities is given in the specification (Abeam-DUE specification, section Function).
 
 Ports
 -----
@@ -197,3 +197,8 @@ Changes in release 1.1
 ----------------------
 
 Release 1.1 gives a word at disparity 1023 (63.9375) confidence 0, because a pixel at the top of the search range may lie nearer than the range reaches. Release 1.0 gave that word 65535 - 64 x abs(last update) like every other word, and drove bits 21:16 of ``disp_data`` as constant ones. These bits now read 0 on a word at disparity 1023 and are set to 1 by the core reset, as given in section Disparity words of a tile. Every other word, the disparity field of every word, the ports, the registers, the clocks and the reset timing are as in release 1.0.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 draws less power and changes nothing that is seen at the pins or in the registers. Every port, register, word, cycle count, clock and reset time is as in release 1.1.

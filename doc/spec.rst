@@ -361,4 +361,4 @@ Release 1.1 changes one function of release 1.0. A word whose final disparity D'
 
 In the sequencer, the 10-bit confidence register ``disp_confidence``, which drives bits 31:22, loads 0 in place of the inverted low ten bits of abs(U) when the word's disparity is 1023. Bits 21:16 of ``disp_data``, which release 1.0 tied to 1, are driven by one new register, ``disp_trusted``. It loads 0 for a word at disparity 1023 and 1 for any other word, in the same cycle as ``disp_confidence`` and ``disp_disparity``, when a held word enters the empty output register or replaces a word that is being taken. The core reset sets it to 1. What this gives at the pins is described in the Abeam-DUE interface, section Disparity words of a tile.
 
-The change was made as an ECO on the routed database of release 1.0. The RTL and scripts of the frozen design stay as released. The change is kept as a patch (``eco/eco1.patch``), which the build applies to a copy of the frozen sources. Release 1.0 has no spare cells, so the ECO is made on all layers. The new cells are placed in free sites near the disparity output registers, no existing cell moves, and only the changed nets are routed. The new register is a scan flop and joins scan chain 6, a ``core_clk`` chain, ahead of the nearest flop on the same leaf clock net. Chain 6 thus grows by one flop, and the other chains keep their lengths. The run figures given elsewhere in this document are those of release 1.0.
+The change was first made as an ECO on the routed database of release 1.0, with the RTL and scripts of release 1.0 left as they were. Release 1.2 takes it into the RTL, the model, the cases and the bench, and builds the block from them in one run. The new register is a scan flop like every other and is stitched into a chain by place.

@@ -6,7 +6,7 @@ Run route-12 is the release run of release 1.1. ``make signoff`` ran on a clean 
 Frozen design
 -------------
 
-The frozen stages repeated the earlier rebuild of this flow: the placed and clocked databases were byte for byte those of route-11, and the global route gave other figures, as it does from run to run.
+The frozen stages repeated the earlier rebuild of this flow: the placed database was byte for byte that of route-11, and the global route gave other figures. A later study (record grt-repeat) found from the content stamps that the clocked database was route-10's, not route-11's, and that the tree stage's mirroring step on 12 threads, not the global route, made the runs differ.
 
 =============================================== ============ ============ ============
 Stage (flow's own figures)                      Setup SS     TNS SS       Hold SS / FF
