@@ -9,7 +9,8 @@ KLAYOUT ?= klayout
 ROUTE_ENV = PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(PLATFORM_COPY) FLOW_BUILD=$(FLOW_BUILD) \
   RUN_DIR=$(ROUTE_DIR) TECH_LEF=$(TECH_LEF) SET_RC_TCL=$(SET_RC) NUM_CORES=$(ROUTE_THREADS)
 run_route_stage = mkdir -p $(ROUTE_DIR)/logs && cd $(ROUTE_DIR) && env $(ROUTE_ENV) STAGE_DB=$@ $(2) \
-  $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(PROJECT_ROOT)/flow/scripts/$(1).tcl 2>&1 | tee $(ROUTE_DIR)/logs/$(1).log
+  $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(PROJECT_ROOT)/flow/scripts/$(1).tcl 2>&1 \
+  | tee $(ROUTE_DIR)/logs/$(or $(3),$(1)).log
 
 ROUTE_SCRIPTS := $(STAGE_SCRIPTS) $(PROJECT_ROOT)/flow/scripts/route_setup.tcl
 
@@ -86,9 +87,21 @@ $(ROUTE_STAMPS)/eco.md5: $(ROUTED_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scri
   $(PROJECT_ROOT)/constraints/func.sdc flow-always
 	$(content_stamp)
 
+# A second round runs in a session of its own, from the first round's
+# database, if the first left a miss on its new wires
+ECO_ROUND_1 := $(ROUTE_DIR)/eco_round_1.odb
+
 $(ECO_DB): $(ROUTE_STAMPS)/eco.md5
+	rm -f $(ROUTE_DIR)/eco_status.txt $(ECO_ROUND_1)
 	$(call run_route_stage,eco_extract)
 	$(call run_route_stage,eco)
+	grep -q -x -E 'clean|misses' $(ROUTE_DIR)/eco_status.txt
+	if grep -q -x misses $(ROUTE_DIR)/eco_status.txt; then \
+	  mv $@ $(ECO_ROUND_1) && \
+	  $(call run_route_stage,eco_extract,ECO_INPUT=$(notdir $(ECO_ROUND_1)),eco_extract_2) && \
+	  $(call run_route_stage,eco,ECO_INPUT=$(notdir $(ECO_ROUND_1)) ECO_ROUND=2,eco_2) && \
+	  grep -q -x -E 'clean|misses' $(ROUTE_DIR)/eco_status.txt; \
+	fi
 
 # Power recovery on the ECO's wires. SLVT logic cells with setup slack become
 # LVT, whose cells have the same outline and pins, so nothing is routed

@@ -5,11 +5,19 @@ source $project_root/flow/scripts/route_setup.tcl
 source $project_root/flow/scripts/fill.tcl
 source $project_root/flow/scripts/cts_sram_taps.tcl
 source $project_root/flow/scripts/eco_skew.tcl
-open_corners $run_dir/routed.odb 0
+# One round a session. The make rule runs a second round from the first
+# one's database in a new session, because a second round in the same
+# session stopped with EST-0104 in the release 1.2 baseline and its router
+# climbed past 86,000 violations in the trial before it.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "routed.odb"}]
+open_corners $run_dir/$eco_input 0
 set block [ord::get_db_block]
 file mkdir $run_dir/reports
 set report $run_dir/reports/eco.rpt
-file delete $report
+set status_file $run_dir/eco_status.txt
+if {$round == 1} { file delete $report }
+file delete $status_file
 
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -174,13 +182,13 @@ proc split_slow_nets {report} {
   return $count
 }
 
-report_routed before $run_dir/eco_before.spef
+report_routed "before round $round" $run_dir/eco_before.spef
 
 # The repair is on, and every signal net is routed again after it (below)
 set eco_repair 1
 if {!$eco_repair} {
   report_line $report "repair off, database unchanged"
-  file copy -force $run_dir/routed.odb $::env(STAGE_DB)
+  file copy -force $run_dir/$eco_input $::env(STAGE_DB)
   # The copy keeps the routed database's date; give it the stage's own, or
   # make would run the stage again
   file mtime $::env(STAGE_DB) [clock seconds]
@@ -189,18 +197,21 @@ if {!$eco_repair} {
 
 if {[routed_clean]} {
   report_line $report "no violation, database unchanged"
-  file copy -force $run_dir/routed.odb $::env(STAGE_DB)
+  set status [open $status_file w]
+  puts $status clean
+  close $status
+  file copy -force $run_dir/$eco_input $::env(STAGE_DB)
   # The copy keeps the routed database's date; give it the stage's own, or
   # make would run the stage again
   file mtime $::env(STAGE_DB) [clock seconds]
   exit
 }
 
-# Repair and route again until the new wires leave no miss, in two rounds
-# at most. The first round's repair is timed on the old wires, and in run
-# route-8 hold at FF moved from its 10 ps margin to +9.3 ps once every
-# signal net had been routed again.
-for {set round 1} {$round <= 2} {incr round} {
+# Repair and route again. The first round's repair is timed on the old
+# wires, and in run route-8 hold at FF moved from its 10 ps margin to +9.3 ps
+# once every signal net had been routed again, so the make rule may run a
+# second round.
+foreach round [list $round] {
   # Repair on the extracted parasitics, with new nets by estimate. Cells that
   # the repair leaves alone are locked, so that legalization moves only new
   # and resized cells.
@@ -351,8 +362,9 @@ for {set round 1} {$round <= 2} {incr round} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $run_dir/eco_after.spef
   report_routed "after round $round" $run_dir/eco_after.spef
-
-  if {[routed_clean]} break
+  set status [open $status_file w]
+  puts $status [expr {[routed_clean] ? "clean" : "misses"}]
+  close $status
 }
 report_tns >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -3,7 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $project_root/flow/scripts/route_setup.tcl
 read_process_libraries SS
-read_db $run_dir/routed.odb
+read_db $run_dir/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "routed.odb"}]
 
 # Extract in a session of its own, because extraction drops the router's
 # patches from the database that the ECO writes
