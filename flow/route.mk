@@ -91,16 +91,25 @@ $(ROUTE_STAMPS)/eco.md5: $(ROUTED_DB) $(ROUTE_SCRIPTS) $(PROJECT_ROOT)/flow/scri
 # database, if the first left a miss on its new wires
 ECO_ROUND_1 := $(ROUTE_DIR)/eco_round_1.odb
 
+# A round whose setup repair stops with RSZ-0074 is run again from its input
+# with sizing alone (flow/scripts/eco.tcl).
+ECO_STATUS := $(ROUTE_DIR)/eco_status.txt
+
 $(ECO_DB): $(ROUTE_STAMPS)/eco.md5
-	rm -f $(ROUTE_DIR)/eco_status.txt $(ECO_ROUND_1)
+	rm -f $(ECO_STATUS) $(ECO_ROUND_1)
 	$(call run_route_stage,eco_extract)
 	$(call run_route_stage,eco)
-	grep -q -x -E 'clean|misses' $(ROUTE_DIR)/eco_status.txt
-	if grep -q -x misses $(ROUTE_DIR)/eco_status.txt; then \
+	if grep -q -x retry $(ECO_STATUS); then \
+	  $(call run_route_stage,eco,ECO_SIZING_ONLY=1,eco_sizing); \
+	fi
+	grep -q -x -E 'clean|misses' $(ECO_STATUS)
+	if grep -q -x misses $(ECO_STATUS); then \
 	  mv $@ $(ECO_ROUND_1) && \
 	  $(call run_route_stage,eco_extract,ECO_INPUT=$(notdir $(ECO_ROUND_1)),eco_extract_2) && \
 	  $(call run_route_stage,eco,ECO_INPUT=$(notdir $(ECO_ROUND_1)) ECO_ROUND=2,eco_2) && \
-	  grep -q -x -E 'clean|misses' $(ROUTE_DIR)/eco_status.txt; \
+	  { ! grep -q -x retry $(ECO_STATUS) || \
+	    $(call run_route_stage,eco,ECO_INPUT=$(notdir $(ECO_ROUND_1)) ECO_ROUND=2 ECO_SIZING_ONLY=1,eco_2_sizing); } && \
+	  grep -q -x -E 'clean|misses' $(ECO_STATUS); \
 	fi
 
 # Power recovery on the ECO's wires. SLVT logic cells with setup slack become

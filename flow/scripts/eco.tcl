@@ -11,12 +11,13 @@ source $project_root/flow/scripts/eco_skew.tcl
 # climbed past 86,000 violations in the trial before it.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "routed.odb"}]
+set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
 open_corners $run_dir/$eco_input 0
 set block [ord::get_db_block]
 file mkdir $run_dir/reports
 set report $run_dir/reports/eco.rpt
 set status_file $run_dir/eco_status.txt
-if {$round == 1} { file delete $report }
+if {$round == 1 && !$sizing_only} { file delete $report }
 file delete $status_file
 
 set_dont_use $dont_use
@@ -254,14 +255,22 @@ foreach round [list $round] {
   # Keep 10 ps of setup in hand for the nets routed again: on the routed
   # database of run route-4 a repair to 0 ps came out at -12.7 ps once 11,440
   # nets beside the new cells were routed again
-  # Fall back to sizing alone where the resizer can't rebuild a net's global
-  # route from its wires. In the release 1.2 baseline it stopped so on a
-  # register output of nine loads (RSZ-0074), and only its buffering moves
-  # build such routes.
-  if {[catch {repair_timing -setup -setup_margin 10.0 -skip_last_gasp} message]} {
-    if {![string match *RSZ-0074* $message]} { error $message }
-    report_line $report "round $round, setup repair stopped with RSZ-0074, repaired again by sizing alone"
+  # Where the resizer can't rebuild a net's global route from its wires
+  # (RSZ-0074, on a register output of nine loads in the baseline run
+  # route-13), the round runs again in a new session with sizing and pin
+  # swaps alone, since only the buffering moves build such routes. The error
+  # leaves its move half made: repaired on in the same session, route-13's
+  # final netlist lost 14 accumulator bits of one lane.
+  if {$sizing_only} {
+    report_line $report "round $round, setup repair by sizing and pin swaps alone"
     repair_timing -setup -setup_margin 10.0 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  } elseif {[catch {repair_timing -setup -setup_margin 10.0 -skip_last_gasp} message]} {
+    if {![string match *RSZ-0074* $message]} { error $message }
+    report_line $report "round $round, setup repair stopped with RSZ-0074, database dropped"
+    set status [open $status_file w]
+    puts $status retry
+    close $status
+    exit
   }
   set count [llength [$block getInsts]]
   repair_hold $eco_hold_margin
