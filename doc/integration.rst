@@ -1,7 +1,7 @@
 Abeam-DUE integration notes
 ===========================
 
-Abeam-DUE is delivered as one flat hard block, ``abeam_due``, for the SoC's seven-metal ASAP7 stack. The block is 259.146 um wide and 216.0 um high, the outline frozen at RTL freeze, routes signals on M2 to M7 and uses no layer above M7. This note gives what you need to place it, feed it, connect it and time it, for release 1.1, which is release 1.0 with ECO 1 (section Release 1.1 and ECO 1 below). The ports and registers are described in the Abeam-DUE interface document, and the floorplan inside the block in the Abeam-DUE specification, section Floorplan. Figures that rest on the SRAM macros, which have a typical-only Liberty view, are estimates.
+Abeam-DUE is delivered as one flat hard block, ``abeam_due``, for the SoC's seven-metal ASAP7 stack. The block is 259.146 um wide and 216.0 um high, the outline frozen at RTL freeze, routes signals on M2 to M7 and uses no layer above M7. This note gives what you need to place it, feed it, connect it and time it, for release 1.2 (section Release 1.2 below). The ports and registers are described in the Abeam-DUE interface document, and the floorplan inside the block in the Abeam-DUE specification, section Floorplan. Figures that rest on the SRAM macros, which have a typical-only Liberty view, are estimates.
 
 Placement on the SoC grid
 -------------------------
@@ -112,7 +112,7 @@ Chain  Clock      Flops   Pattern at ``scan_out``
 7      apb_clk    76      not inverted
 ====== ========== ======= =========================
 
-The clock-tree stage orders each chain again by leaf clock net and writes the final order to ``build/route/scan_chains.txt``. ECO 1 adds its new register, ``u_sequencer.disp_trusted``, to chain 6, ahead of the nearest flop on its leaf clock net, and writes the chains of release 1.1 to ``build/eco1/scan_chains.txt``. In release 1.0 chain 6 had 1,068 flops and returned its pattern not inverted.
+The clock-tree stage orders each chain again by leaf clock net and writes the final order to ``build/route/scan_chains.txt``. The chains keep their scan ports, but their flops and order differ from release 1.1's, so patterns made for release 1.1 must be generated again.
 
 Power
 -----
@@ -170,16 +170,12 @@ Each view names in its first line the commit that packed it and the run that mad
 Building the technology and the views
 -------------------------------------
 
-The technology LEF is derived from the kit's by the flow's technology script, which removes M8, M9, V7, V8, V9 and Pad and every via that touches them. ``make flow-tech`` writes it into the run-time platform under ``build/flow/platform/asap7/lef/``. ``make signoff`` builds every result from the checkout and signs it off, and ``make handoff HANDOFF_RUN=NAME`` then packs the views, with NAME the run that made the results (for example ``route-11``). The hand-off of release 1.1 reads the ECO's results in ``build/eco1/`` and its sign-off in ``build/signoff/abeam_due_eco1/`` and rebuilds neither (release 1.0's, with ``HANDOFF_DESIGN=frozen``, reads ``build/route/`` and ``build/signoff/abeam_due/`` and writes ``build/handoff_frozen/``). It fails unless sign-off judged exactly the final database, the GDS and the two SDC files that it packs, unless the technology script gives the technology LEF that sign-off read, and unless the parasitics were extracted from that database. It then checks the views as you will read them: the LEF, both timing models and both netlists must have the same ports, directions and bus widths, and neither the LEF nor the GDS may hold a shape on M8, M9, V7, V8, V9 or Pad. For release 1.1 it also writes an abstract of the frozen database and requires every pin of the ECO's abstract to have the same shapes. The MANIFEST is written only when that check passes. ``make check-views-bad`` shows the check failing on a bad set of views.
+The technology LEF is derived from the kit's by the flow's technology script, which removes M8, M9, V7, V8, V9 and Pad and every via that touches them. ``make flow-tech`` writes it into the run-time platform under ``build/flow/platform/asap7/lef/``. ``make signoff`` builds every result from the checkout and signs it off, and ``make handoff HANDOFF_RUN=NAME`` then packs the views, with NAME the run that made the results (for example ``route-11``). It reads the results in ``build/route/`` and their sign-off in ``build/signoff/abeam_due/`` and rebuilds neither. It fails unless sign-off judged exactly the final database, the GDS and the two SDC files that it packs, unless the technology script gives the technology LEF that sign-off read, and unless the parasitics were extracted from that database. It then checks the views as you will read them: the LEF, both timing models and both netlists must have the same ports, directions and bus widths, and neither the LEF nor the GDS may hold a shape on M8, M9, V7, V8, V9 or Pad. It also requires the abstract's outline and every pin's direction, layer and shapes to equal release 1.1's, which are kept as a list in ``tests/cases/pins_release_1_1.txt``. The MANIFEST is written only when that check passes. ``make check-views-bad`` shows the check failing on a bad set of views and on a pin list with one pin moved.
 
-Release 1.1 and ECO 1
----------------------
+Release 1.2
+-----------
 
-Release 1.1 changes one function of release 1.0: a disparity word at 1023 carries confidence 0, and bits 21:16 of ``disp_data`` switch (Abeam-DUE interface, section Changes in release 1.1). The change was made as an ECO on release 1.0's final routed database, not as a new implementation. Ports, pins, pin order, outline, supply grid, clock tree, port budgets and constraints are those of release 1.0, so a floorplan, feed plan and timing budget made for release 1.0 stay valid.
-
-The ECO is an all-layer ECO. Release 1.0 has no spare cells, so the new cells (the resynthesized fan-in cones of the confidence register and one new register) stand in sites that fill had taken near the disparity output registers, and every layer from the base up changes there. No kept cell moves. The frozen cones and the ties of bits 21:16 are removed, and only the nets whose pins changed are routed again. A mask set made for release 1.0 can therefore not be reused by changing metal layers alone.
-
-Take every view from the release 1.1 hand-off (``make handoff``). The release 1.0 views (``make handoff HANDOFF_DESIGN=frozen``) differ in the netlists, the timing models, the parasitics and the GDS. The abstract of release 1.1 has exactly the pins of release 1.0, which the views check compares shape for shape.
+Release 1.2 draws less power than release 1.1 and keeps its function, cycle counts, ports, pins, pin order, outline, supply grid and feed points, so a floorplan, feed plan and port budget made for release 1.1 stay valid. It is a new implementation from the RTL, not an ECO: every cell and wire inside the block may differ, and the netlists, timing models, parasitics and GDS must be taken from the release 1.2 hand-off. The clock tree is new, so the insertion delays that the SoC's tree is balanced to have changed (section Clocks). Release 1.1's disparity word, which release 1.1 made as an ECO on release 1.0's layout, is part of the RTL.
 
 Sign-off status
 ---------------

@@ -327,6 +327,86 @@ VSS     18.1 mV       19.2 mV       10.3 mV       12.5 mV
 
 At sign-off of run route-8 the sustained workload drew 87.9 mW, and the drop was 9.67 mV (1.38%) on VDD and 9.30 mV (1.33%) on VSS, against 17.5 mV. Scaled to that power, the grid script's estimate at 99 mW gives 8.3 mV on VDD and 11.1 mV on VSS, 14% below and 19% above sign-off's figures. Both sets of figures are estimates.
 
+Power
+-----
+
+Power is judged on the bench's sustained workload (``test=workload``), which sign-off simulates on the final netlist and times at TT with the extracted parasitics, in mode ``func`` with ``core_clk`` at 1.06 GHz. To the SRAMs' own Liberty power sign-off adds the figure that the requirements give each macro for the drop analysis, 54.5 mW for the 23 macros, which no implementation changes. ``make power-groups`` books every instance of sign-off's table to one group.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's final database (run route-12, the frozen design of release 1.1 rebuilt, sign-off's table booked by ``make power-groups``) drew 87.80 mW. The baseline run of the folded design on release 1.1's flow (run route-13) did not reach a power figure (run record route-13), so route-12's table is the starting point.
+
+==================================================== ======== =========== ======== ===============
+Group                                                Cells    Power       Share    Of which leakage
+==================================================== ======== =========== ======== ===============
+SRAMs, fixed per-macro figure                        23       54.50 mW    62.1%    \
+SRAMs, Liberty power                                 23       6.28 mW     7.2%     2.97 mW
+Clock tree, leaf buffers (BUFx12)                    857      5.75 mW     6.5%     \
+Clock tree, levels 1 to 7 (BUFx12)                   169      1.76 mW     2.0%     \
+Clock tree, SRAM tap chains (BUFx12)                 75       0.72 mW     0.8%     \
+Clock tree, dummy loads and delay buffers            780      0.53 mW     0.6%     \
+Clock gates (ICG)                                    40       0.04 mW     0.0%     \
+Registers, MAC array                                 2,423    4.05 mW     4.6%     \
+Registers, activation unit                           2,073    2.22 mW     2.5%     \
+Registers, sequencer                                 1,544    1.50 mW     1.7%     \
+Registers, other units                               1,255    0.42 mW     0.5%     \
+Weight bus (staging registers and their buffers)     273      0.60 mW     0.7%     \
+Hold buffers on scan inputs only                     2,745    0.14 mW     0.2%     \
+Hold buffers on functional paths                     1,936    0.09 mW     0.1%     \
+Logic reaching the MAC array's registers             24,685   7.84 mW     8.9%     0.07 mW
+Other logic                                          26,158   1.36 mW     1.5%     0.03 mW
+Total                                                         87.80 mW             3.09 mW
+==================================================== ======== =========== ======== ===============
+
+The implementation sets about 27 mW of the total, and the clock tree, at 8.8 mW, is its largest part. Most of that is the 857 leaf buffers, each a BUFx12 switching in every cycle for about ten registers. The registers' 8.8 mW is mostly their own clock power: a flop clocked in every cycle takes about 1.25 uW even while its data holds, against about 0.14 uW behind a clock gate that is mostly closed. Leakage at TT is 3.09 mW, of which the SRAMs take 2.97 mW and the SLVT, LVT and RVT cells 0.09, 0.03 and 0.004 mW, so a change of threshold saves little leakage at TT.
+
+Measures
+~~~~~~~~
+
+Each measure acts on one group of the table, and each was judged on the stage that it changes before a full run.
+
+=========================================== ================================ ============ ====================
+Measure                                     Group and cause                  Expected     Judged in
+                                                                             saving
+=========================================== ================================ ============ ====================
+Leaf clusters of 30 registers within 40 um, Clock tree: 881 BUFx12 leaf      4.1 mW       Tree stage, run
+sized by level (section Clock tree)         buffers of 9.6 registers each                 tree-2 (own TT
+                                                                                          estimate)
+Clock gates on twelve register groups that  Registers: 1,660 flops clocked   1.8 mW       Rates of the enables,
+load rarely                                 in every cycle, 1.25 uW each                  run power-1
+Hold margin of 12 ps on scan inputs         Hold buffers on scan inputs:     0.14 mW      Tree stage, run
+(section Clock tree)                        2,745 cells, whose wires switch               tree-2
+                                            with the functional data
+LVT in place of SLVT on logic with setup    Logic: internal power of SLVT    0.4 mW       Route-12's ECO
+slack, after the timing ECO                 cells, and leakage                            database, own TT
+                                                                                          estimate
+=========================================== ================================ ============ ====================
+
+The savings do not simply add, because the gates also stop the leaf buffers below them and the tree estimate was made with release 1.1's registers. Downsizing logic after routing was measured too and saves 0.02 to 0.04 mW on route-12's database, against a second detailed route of 25 minutes, so it is not done. The weight bus (the 256 staging registers and their fanout to the lanes) takes 0.6 mW and switches only while weights are read, and the MAC array's logic takes most of the logic power while it computes, so neither has a measure.
+
+Goals
+~~~~~
+
+The goals stand in the sign-off configuration beside the specification's limits.
+
+============================ ============ ========================================================
+Figure                       Goal         Derivation
+============================ ============ ========================================================
+``power_mw``                 84.0 mW      Release 1.1's 87.8 mW less the 3.8 mW that the SoC asks
+                                          for. The measures are expected to save about 6 mW, so
+                                          the goal holds with room for the estimates' error.
+``clock_power_mw``           7.03 mW      80% of release 1.1's 8.79 mW in sign-off
+``bench_row_pair_cycles``    243,272      Release 1.1's figure, so that no throughput is traded
+                                          for power
+``setup_slack_ns``           +0.010 ns    Kept after the recovery stage, which stops at +12 ps of
+                                          the flow's own timing (release 1.1: +15.1 ps)
+``hold_slack_ns``            +0.005 ns    Kept after the lower hold margins (release 1.1: +9.7 ps
+                                          at FF)
+============================ ============ ========================================================
+
+Every limit of release 1.1 stays, and so do the outline, every pin's layer and shape and the feed points, which the hand-off check holds to release 1.1's abstract.
+
 Known risks
 -----------
 
