@@ -362,7 +362,21 @@ proc chain_tail_load {net scan_out} {
     set inst [$iterm getInst]
     if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
     set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-    if {[llength [chain_tail_load [$output getNet] $scan_out]]} { lappend loads $iterm }
+    set deeper [chain_tail_load [$output getNet] $scan_out]
+    if {![llength $deeper]} continue
+
+    # Move a buffer only if its output leads to scan_out alone. In run
+    # route-14 the flop's own output buffer also fed a gate of the register
+    # file, which then took the new last flop's output.
+    set sinks [llength [[$output getNet] getBTerms]]
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} { incr sinks }
+    }
+    if {$sinks == [llength $deeper]} {
+      lappend loads $iterm
+    } else {
+      lappend loads {*}$deeper
+    }
   }
   return $loads
 }
