@@ -254,6 +254,8 @@ The last flop of a chain is the register of its ``scan_out`` port, and the port 
 
 On the final wires of run route-11 the worst register clock pin read 48.9 ps at TT in sign-off, on ``u_sequencer.capture_pixel[1]``, which hangs directly on an upper tree net. The worst leaf net in the own report was ``clknet_leaf_43_u_mac_array.dot_clk`` at 43.2 ps at TT. The port registers of ``core_clk`` arrived within 14.5 ps of the mean at SS and TT and 15.6 ps at FF, and chain 0 ended 3.2 ps after the mean at SS.
 
+With the clusters above, the tree of run route-14 broke the clock slew limit on its final wires: 128.9 ps at TT on ``clknet_leaf_6_u_register_file.u_weight_gate.gated_clk``, with 94 of 7,552 register clock pins over 60 ps, where the same tree on release 1.1's RTL had read 48.8 ps after the tree on estimated wires. The clusters must therefore be judged on routed wires before they are kept (run route-14).
+
 ``make route-clocks`` writes the slew at every register clock pin, with the worst leaf nets, and the arrival of every port register against the mean, at SS, TT and FF, once after the tree on placement estimates and once on the final wires (``build/route/reports/clock_*.rpt``).
 
 Floorplan

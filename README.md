@@ -2,94 +2,109 @@
 
 Abeam-DUE is the stereo depth-refinement engine of an XR headset SoC. For a tile of two rows by up to 128 pixels it builds a four-level correlation pyramid from left and right INT8 features, then refines each pixel's disparity over eight iterations of a GRU-style update cell on a 32-lane INT8 MAC array. It is one flat block, `abeam_due`, with 23 SRAM macros, implemented on ASAP7 with a seven-metal stack (M8, M9, V7, V8, V9 and Pad removed by script at build time) at 1.06 GHz.
 
-![Routed layout of release 1.1, run route-12: SRAM macros grey, logic blue, flip-flops orange, buffers green, M7 supply straps red (VDD) and blue (VSS), the cells of ECO 1 magenta at the east edge](runs/route-12-eco1-layout.png)
+![Routed layout of release 1.2, run route-14: SRAM macros grey, logic blue, flip-flops orange, buffers green, M7 supply straps red (VDD) and blue (VSS)](runs/route-14-layout.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review of the plan in `doc/design_review.rst`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is release 1.0 with ECO 1: a disparity word at 1023 (63.9375, the top of the search range) carries confidence 0, and `disp_data[21:16]` read 0 on such a word and 1 on every other (`doc/interface.rst`, section Changes in release 1.1). The change was made as an ECO on release 1.0's final routed database. The frozen RTL, bench and cases stay as released and are held equal to 1.0 by `signoff lock`. The RTL, model, bench and case changes are the patch `eco/eco1.patch`, which `make eco-src` applies to a copy in `build/eco1/src`. The ECO stage (`eco/`) synthesizes the patched RTL again, takes the fan-in cones of the changed registers and of the six confidence bits into the routed database, removes the frozen cones and the ties of those bits, places the new cells in sites that fill had taken (no kept cell moves), routes the changed nets, repairs what the change broke, fills and writes the GDS. It has its own sign-off configuration, `signoff/abeam_due_eco1.toml`, with the same locked limits, a `[frozen]` table and its own goals. The new register joins scan chain 6.
+Release 1.2 is a respin of release 1.1 for power, with the same function, cycle counts, outline, pins and feed points. It takes release 1.1's change of the disparity word into the RTL, which release 1.1 made as an ECO, and it adds four measures, each judged on the stage that it changes before the full run (specification, section Power):
 
-Release 1.1 is signed off, from run route-12 (`runs/route-12.rst`). A clean `make signoff` of commit 2015dae with an empty build folder rebuilt release 1.0 from its frozen RTL and scripts and signed it off (`SIGNOFF PASS abeam_due: 29 passed`), but its ECO stage stopped with DRT-1231 in the detailed route, so that run did not sign off the ECO. Commit e5d5475 made the ECO's route take the kept net of such a pin again. It changes only `eco/`, records and documents, which no frozen stage reads, and `make eco` then ran the ECO stages again on the same build from a checkout of e5d5475. `signoff run --release` on both configurations from that checkout ended `SIGNOFF PASS abeam_due_eco1: 30 passed` and `SIGNOFF PASS abeam_due: 29 passed` (`runs/route-12-signoff.txt`). Release 1.1 therefore rests on one clean build of the frozen design and an ECO stage run again from a later commit, not on one `make signoff` of one commit. Both pending lists are empty.
+* Clock gates on twelve register groups that load rarely, 1,660 flops in the activation unit and the sequencer (`runs/power-1.rst`).
+* A clock tree of leaf clusters of 30 registers within 40 um, sized by level from BUFx4 to BUFx12, with every register on a leaf net, in place of 881 BUFx12 leaf buffers of 9.6 registers each (`runs/tree-2.rst`).
+* Hold repair to 12 ps on scan inputs and 20 ps elsewhere, from the tree stage's agreement with the routed wires, in place of 20 ps everywhere (`runs/tree-2.rst`).
+* A recovery stage after the timing ECO that puts LVT in place of SLVT on logic with setup slack, checked at SS and FF, down to +12 ps of setup and +7 ps of hold.
+
+Release 1.2 is not signed off. Its release run, route-14, is `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit f531083 with an empty build folder. Its second ECO round was killed when the machine ran out of memory, and it was resumed on the same build from the same commit, from that round's input (`runs/route-14.rst`). Sign-off ended `SIGNOFF FAIL abeam_due (not signed off): 24 passed; failed: gatesim, equiv, rtl, clocks`, with every goal met. The clock tree of release 1.2 breaks the clock slew limit on its routed wires: the worst register clock pin reads 128.9 ps at TT in the flow's own report, against 60 ps, on a leaf net of the weight registers, and 94 of its 7,552 register clock pins are over it. The tree was judged on estimated wires, where the same tree on release 1.1's RTL read 48.8 ps, and the leaf clusters of 30 registers within 40 um are too long for their BUFx8 drivers once routed. The other three failures have one cause, a fault of the chain order in the tree stage, which moved a buffer that fed both `scan_out[7]` and a gate of the register file's read path onto a new chain end, so that `u_register_file.rsp_rdata[0]` read a wrong bit. Commit fedbedd fixes it, after the run, and no full run has used the fix. The pending list holds the four failing items with their figures. `signoff run --release`, `make route-risks` and `make handoff` were not run. Release 1.1, from run route-12, stays the signed-off release.
 
 ## Targets and results
 
-Every figure comes from run route-12 (`runs/route-12.rst`): the ECO's results for release 1.1, and the frozen design's for release 1.0 where a row says so. SRAM timing, power and IR drop rest on the macros' typical-only Liberty, derated by 10%, so every figure that touches an SRAM is an estimate.
+Every figure of release 1.2 comes from run route-14 (`runs/route-14.rst`), and release 1.1's from run route-12. SRAM timing, power and IR drop rest on the macros' typical-only Liberty, derated by 10%, so every figure that touches an SRAM is an estimate.
 
-| Target | Specification | Release 1.1 (ECO 1) | Release 1.0 rebuilt | Source |
+| Target | Specification or goal | Release 1.2, route-14 | Release 1.1, route-12 | Source |
 |---|---|---|---|---|
-| Throughput | 70 frames/s or more (252,380 cycles a row pair) | 243,272 cycles a row pair, 72.6 frames/s | the same | `signoff run` (bench run `test=workload`) |
-| Function | every output word equals the reference model's | 16 of 16 bench items; gate-level simulation 24 of 24 | 16 of 16; 24 of 24 | `signoff run` |
-| RTL against the final netlist | equal | 68 of 68 outputs and 7,688 of 7,698 registers proved, the rest on 64 random runs | 68 of 68 outputs, 7,687 of 7,697 registers proved, the rest on 64 random runs | `signoff run` |
-| Resynthesized against the final netlist | equal | pass (6 of 6 items) | \ | `signoff run` (equiv) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic; the same two survivors as release 1.0 | 30 of 30, 18 of 20 | `signoff run` |
+| Power, sustained workload | 84.0 mW at most (goal) | 80.23 mW, estimate | 87.80 mW | `signoff run` (power, goals) |
+| Clock power | 7.03 mW at most, 80% of 1.1 (goal) | 3.81 mW, estimate | 8.79 mW | `signoff run` |
+| Throughput | 70 frames/s or more; 243,272 cycles a row pair at most (goal) | 243,272 cycles, 72.6 frames/s | the same | `signoff run` (bench run `test=workload`) |
+| Function | every output word equals the reference model's | 16 of 16 bench items on the RTL; **gate-level 20 of 24 (fails)** | 16 of 16; 24 of 24 | `signoff run` |
+| RTL and synthesis against the final netlist | equal | **fails on `u_register_file.rsp_rdata[0]`** | equal | `signoff run` (rtl, equiv) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20, the same two survivors | 30 of 30, 18 of 20 | `signoff run` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `signoff run` |
-| Cells | about 50,000, ceiling 100,000 | 59,590 synthesized, 65,024 placed | 58,822 synthesized, 65,013 placed | `signoff run` |
-| ECO: cells moved, added, removed, nets routed again | 0 moved; at most 76 added, 412 rerouted (goals) | 0 moved, 59 added, 48 removed, 219 nets routed again | \ | `signoff run` (frozen) |
-| Outline | 1.2:1 at 52% starting utilization, fixed at RTL freeze | 259.146 by 216.0 um, as 1.0 (frozen check) | 1.1998:1, 51.90% | `signoff run`, `make check-outline` |
-| SLVT share | 28% of instances or less | 13.65% (8,876 of 65,024) | 13.63% (8,859 of 65,013) | `make check-slvt-share` |
-| Control outputs after reset (four-state) | never unknown | 0 unknown samples in 1,021 cycles (patched RTL) | 0 unknown samples in 1,021 cycles | `make check-four-state` |
-| Router violations | none | 1 left by the router (a short between net11155 and clknet_leaf_109_core_clk_regs on M4); sign-off's rule check and short trace 0 | 0 | flow, `signoff run` |
-| Setup, routed, SS | not negative | +15.1 ps | +15.1 ps | `signoff run` |
-| Hold, routed | not negative at SS and FF | +19.9 ps at SS, +9.7 ps at FF | +20.2 ps at SS, +9.7 ps at FF | `signoff run` |
-| Slew | 320 ps at most | 304.9 ps at SS | 304.9 ps at SS | `signoff run` |
-| Clock slew | 60 ps at most | 45.6 ps at TT | 45.6 ps at TT | `signoff run` |
-| Skew at port registers, core_clk | 47.2 ps at most | 14.2 ps at SS, 15.8 at TT, 16.8 at FF | 14.3 ps at SS, 15.8 at TT, 16.8 at FF | `signoff run` |
-| Static IR drop | 2.5% per rail | VDD 1.38%, VSS 1.32% | VDD 1.38%, VSS 1.32% | `signoff run`, estimate |
-| Power, sustained workload | reported | 87.8 mW | 87.8 mW | `signoff run`, estimate |
-| DRC | clean | 0 | 0 | `signoff run` |
-| LVS (metal and vias traced to the cells' pins; the kit has no deck) | clean | pass | pass | `signoff run` |
-| No M8, M9, V7 or V8 in the GDS | no shape | 0 shapes | 0 shapes | `make check-gds-layers` |
-| Scan shift through every chain of the final netlist | every bit at each `scan_out` | 8 of 8 chains, 7,548 flops (chain 6 now 1,069) | 8 of 8 chains, 7,547 flops | `make check-scan-shift` |
-| Hand-off views | same ports, nothing above M7, pins as 1.0 | pass: 275 pins with the shapes of the frozen abstract | \ | `make check-views` in `make handoff` |
+| Cells | about 50,000, ceiling 100,000 | 58,846 synthesized, 61,277 placed | 58,822, 65,013 | `signoff run` |
+| Outline | 1.2:1 at 52% starting utilization, fixed at RTL freeze | 259.146 by 216.0 um, 1.1998:1, 51.91% | the same | `signoff run`, `make check-outline` |
+| Pins and feed points | as release 1.1 | feed points equal (`make route-power-sources`); the pin comparison of `make handoff` was not run | \ | flow |
+| SLVT share | 28% of instances or less | 3.16% (1,934 of 61,277) | 13.63% | `make check-slvt-share` |
+| Setup, SS | +10 ps at least (goal) | +12.1 ps | +15.1 ps | `signoff run` |
+| Hold, SS and FF | +5 ps at least (goal) | +18.6 ps at SS, +9.7 ps at FF | +20.2, +9.7 ps | `signoff run` |
+| Clock slew | 60 ps at most, TT | **128.9 ps (fails)** | 45.6 ps | `signoff run` (clocks) |
+| Skew at port registers, core_clk | 47.2 ps at most | 39.6 ps | 16.8 ps | `signoff run` |
+| Static IR drop | 2.5% per rail | 1.51%, estimate | 1.38% | `signoff run` |
+| DRC, LVS, routing | clean | 0, pass, 0 violations | the same | `signoff run` |
+| No M8, M9, V7 or V8 in the GDS | no shape | 0 shapes | 0 | `make check-gds-layers` |
+| Scan shift through every chain | every bit at each `scan_out` | 8 of 8 chains, 7,548 flops | 8 of 8 | `make check-scan-shift` |
+| Control outputs after reset (four-state) | never unknown | 0 unknown samples in 1,021 cycles | 0 | `make check-four-state` |
 
-## Release 1.0
+## Power
 
-Release 1.0 is signed off. It comes from run route-11 (`runs/route-11.rst`): `make signoff` on a clean checkout of commit 8de9e17 with an empty build folder, then `make route-risks` and `make handoff HANDOFF_RUN=route-11` on the same results. That sign-off run passed every check except the two rows of `signoff/pending`, under which nothing failed any more. Commit 1443193 removed them. Between the two commits only the pending list, the run records, the formal proofs (`formal/`) and the bench notes (`tb/README.rst`) changed, none of which the flow reads. `signoff run signoff/abeam_due.toml --release` then ran on the same build from a checkout of commit 1443193 and ended `SIGNOFF PASS abeam_due: 29 passed` (`runs/route-11-signoff.txt`). `signoff/pending` was then empty. The repository carries no tag for it.
+Sign-off's power table, booked by group with `make power-groups` (TT, sustained workload, estimates because the SRAMs have typical-only models):
+
+| Group | Route-12 (1.1) | Route-14 (1.2) | Measure |
+|---|---|---|---|
+| SRAMs, Liberty power and per-macro figure | 60.78 mW | 60.79 mW | none |
+| Clock tree and clock gates | 8.79 mW (1,921 cells, 857 leaf buffers) | 3.81 mW (902 cells, 417 leaf buffers) | leaf clusters, sizes by level |
+| Registers | 8.20 mW | 6.23 mW | clock gates (activation unit 2.22 to 0.24 mW) |
+| Weight bus | 0.60 mW | 0.55 mW | none |
+| Hold buffers, scan only / functional | 0.14 / 0.09 mW (2,745 / 1,936) | 0.01 / 0.02 mW (234 / 1,668) | hold margins by class |
+| Logic | 9.20 mW | 8.83 mW | LVT for SLVT on 6,278 cells |
+| Total | 87.80 mW | 80.23 mW | goal 84.0 mW |
+
+The specification derives each measure and goal (section Power).
+
+## Releases 1.1 and 1.0
+
+Each earlier release is rebuilt from its own commit with `make signoff` on a clean checkout and an empty build folder. The sign-off lock of today holds release 1.1's bench and cases in `tb/` and `tests/cases/`, so `signoff lock` no longer passes on either commit: release 1.0's bench lacks the checks of the disparity word, and release 1.1 kept its bench as a patch applied to a copy.
+
+| Release | Commit | Command | Run | Result |
+|---|---|---|---|---|
+| 1.1 | e5d5475 | `make signoff` (the frozen design, then ECO 1 on its routed database), `make handoff HANDOFF_RUN=route-12` | route-12 | `SIGNOFF PASS abeam_due_eco1: 30 passed` and `SIGNOFF PASS abeam_due: 29 passed` with `--release`; the frozen design was built from commit 2015dae and the ECO stage run again from e5d5475 |
+| 1.0 | 8de9e17 | `make signoff`, `make handoff HANDOFF_DESIGN=frozen HANDOFF_RUN=route-11` | route-11 | `SIGNOFF PASS abeam_due: 29 passed` with `--release` from commit 1443193, which changes only the pending list and records |
 
 ## Closure
 
-Run route-8 had missed three items. Each was traced to its cause on route-8's own databases before any full run (`runs/tree-1.rst`):
+The measures were judged before the full runs. The clock tree and hold margins were tried at the tree stage on route-12's placement (`runs/tree-2.rst`), the clock gates by the bench, the mutation check, coverage and proofs (`runs/power-1.rst`), and the recovery stage on route-12's ECO database. Trial power-2 then took the measures through the first ECO round (`runs/power-2.rst`), and the baseline run route-13 built the folded design on release 1.1's flow (`runs/route-13.rst`). Four faults of the flow were found on the way and fixed before the release run:
 
-* Clock slew: the tree builder had left leaf buffers on the far side of an SRAM column from their registers, so the leaf wire ran 31 um on M3 round the macro. The tree stage now moves every leaf buffer that lies more than 5 um outside its registers' box to their median point.
-* Port skew: chain 0 ended on a gated register 59 ps late, and sign-off counts a chain's last flop as the register of its `scan_out` port. Each chain now ends on a register whose clock arrives near the mean.
-* Slew: the ECO repaired slew to the limit, while sign-off reads slews 5% higher. It now repairs to 5% below the limit.
-
-The flow's own final report now agrees with sign-off, because it sets the via resistances before extraction and reads the SPEF before the constraints. Its figures for route-11 equal sign-off's (+12.2 ps setup at SS, +9.2 ps hold at FF). Three more changes to the ECO came from runs route-9 and route-10 and the trial eco-2 (`runs/route-9.rst`, `runs/eco-2.rst`, `runs/route-10.rst`):
-
-* The ECO routes every signal net again after its repair, and it now does so in the first route's global-route guides for every net that the repair left alone. With new global routes, route-9 lost 50 ps of setup and its second round stopped with DRT-0255.
-* A net whose routed wire, not its driver, breaks the slew limit is split with a buffer at each half of its loads, because the resizer buffers on its own estimate and does not see such wires.
-* The useful-skew step no longer moves a register off a gated clock. Route-10 did so and failed the RTL comparison. This fix is in commit e3ae5bf, after the release. Route-11's ECO moved no register.
-
-`make route-clocks` reports the slew at every clock pin and the arrival of every port register against the mean, after the tree and on the final wires, so that these items are seen before sign-off.
+* Global route did not repeat from run to run. Its inputs differed: the tree stage's mirroring step on 12 threads turned one of two SRAM clock taps or the other, which changed the guides of 3,348 nets. The global route itself repeats at 12 threads and at one. The tree stage now runs on one thread (`runs/grt-repeat.rst`).
+* A second ECO round in the same OpenROAD session failed twice more, with EST-0104 in route-13 and with 86,756 router violations in power-2. Each round now runs in a session of its own, and a second round starts from the first one's database.
+* The ECO's setup repair stopped with RSZ-0074 on a routed net in route-13. Repairing on in the same session left the move half made, and the final netlist lost 14 accumulator bits of one lane, which sign-off's equivalence check and the gate-level workload caught. Such a round now runs again from its input with sizing and pin swaps alone. The release run never took that path.
+* Scan inputs and data inputs lose hold differently on the routed wires (6.3 ps and 14.2 ps at the 99th percentile from the tree stage), so they get margins of their own.
 
 ## Verification
 
-The two mutants that survive the mutation check leave every output port unchanged, so no bench run can catch them. `make formal-survivors` (outside CI) proves with SymbiYosys that each changed design has the same unit outputs as the original, under the assumptions listed in `tb/README.rst`: `u_mac_array.stage_valid` stuck at 1 for `mac_array`, `pooler` and `activation` (k-induction, 89 s), and bit 8 of the `corr_pixels_done` increment inverted for `sequencer` with the input stage, MAC array and pooler (6 s). Each proof fails from reset on a mutant that the bench catches. Neither proof covers scan mode, and no run checks the whole chip. These figures come from one run of the target on commit aadacc8. A second run, from a clean clone of commit 19e4f4f on 24 December at 19:05 UTC, ended with status 0 as well (101 proved in 62 s, 106 in 5 s, and every expected failure seen).
+The two mutants that survive the mutation check leave every output port unchanged, so no bench run can catch them. `make formal-survivors` (outside CI) proves with SymbiYosys that each changed design has the same unit outputs as the original, under the assumptions listed in `tb/README.rst`: `u_mac_array.stage_valid` stuck at 1 for `mac_array`, `pooler` and `activation`, and bit 8 of the `corr_pixels_done` increment inverted for `sequencer` with the input stage, MAC array and pooler. On the RTL of release 1.2, with the new clock gates, one run of the target on 25 December ended with status 0: the proofs took 59 s and 5 s, and each proof failed from reset on a mutant that the bench catches. Neither proof covers scan mode, and no run checks the whole chip.
 
 ## Open weaknesses
 
-* Global routing is not repeatable from run to run: with the same placed and clocked database and 12 threads, setup before the global route's repair read -78.0, -76.1, -56.4 and -76.1 ps in routes 9, 10, 11 and 12. A rebuild of the same commit therefore gives other figures from the global route on.
-* The ECO's detailed route can stop with DRT-1231 on a kept pin beside the new cells. It did so in route-12 (the scan-enable pin of `u_sequencer.output_word[8]`), though not on route-11's database in trial eco1-1. The stage now routes that pin's net again and retries, up to three times, so the count of nets routed again depends on where the router stops.
-* An incremental global route can leave a changed net without guides (`_003238_` in both ECO runs). The stage then routes the whole design globally for that net. The cause inside the global router was not found.
-* The ECO's repair step (buffering after the patch) has not run in a full run, because the patched database met its margins both times.
-* The ECO's registers are matched to the frozen ones by name without the type suffix that synthesis appends, and the changed endpoints are listed in `eco/eco1.mk` by hand, not found by comparing the netlists.
-* A second timing-ECO round of the frozen flow runs its detailed route in the same OpenROAD session, which went wrong twice in trials. Routes 11 and 12 needed one round.
-* Ten register compare points of the RTL comparison (`u_sequencer.corr_pixels` among them) rest on random simulation, not on a proof.
+* The disparity pins keep release 1.1's order on the east edge (bits 0, 10 to 19, 1, 20 to 29, 2, 30, 31, 3 and so on, as the pin placer sorted their names), because release 1.2 must keep release 1.1's pins.
+* The chain order walks leaf nets nearest first and does not weigh the skew where a chain crosses from one clock-gate group to another. One such hop (`u_lookup.window[259]` to `u_pooler.pyr_wdata_l1[50]`, 65 ps apart at FF) missed hold by 10.4 ps after the first ECO round in power-2 and route-14, and the second round mended it.
+* The ECO routes every signal net again, so its first round's repair is timed on wires that it then replaces, and a second round of about 35 minutes is often needed.
+* Why the resizer cannot rebuild the global route of some routed nets (RSZ-0074) was not found. The sizing-only retry of the ECO ran in route-13 only.
+* On 12 threads the global-route stage writes databases whose bytes differ from run to run while their instances, connections, guides and slacks are equal. The content that differs was not found.
+* 21 delay buffers and 25 upper tree buffers with one or two loads stay BUFx12 (about 0.2 mW), because resizing them would change the balance that the tree builder set.
+* The recovery stage swaps thresholds only. Downsizing after routing saved 0.02 to 0.04 mW on route-12's database and needs a second detailed route, so it is not done.
+* `make power-groups` books combinational cells to the unit of the registers that their outputs reach first, so the adder trees that end in activation registers count as MAC array logic or activation logic by that rule, not by their RTL unit.
 * The bench runs at 32 lanes only.
-* The worst clock pin is `u_sequencer.capture_pixel[1]`, which hangs directly on an upper tree net 102 um from its buffer (45.6 ps at TT in route-12, 14 ps below the limit).
 
-CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks of both `abeam_due` and `abeam_due_eco1` (the latter on the patched copy), the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. Its last run, from a clean clone of commit d2f4652 with an empty HOME, passed all 10 steps in 12 min 50 s (`runs/runs.csv`, row ci-9). The later commits change the ECO's route procedure, documents and run records, and CI reads none of the route procedure.
+CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. Its last run, from a clean clone of commit ad57db7 with an empty HOME, passed all 9 steps in 10 min 26 s (`runs/runs.csv`, row ci-11). The later commits change route-stage scripts that CI does not run, records and documents.
 
 ## Hand-off views
 
-`make handoff HANDOFF_RUN=NAME` packs the views of release 1.1, from the ECO's final database, into `build/handoff/`: the GDS, the seven-metal technology LEF and the block's LEF abstract, Liberty timing models at SS and FF (each written with its corner alone), the netlist with and without supply pins, SPEF at SS and FF, the SDC of both modes, and the IR report with the drop maps and the feed points. It fails unless sign-off judged exactly that database, GDS and SDC, and it checks the views against each other, and the abstract's pins against an abstract of the frozen database, shape for shape, before it writes the MANIFEST. `make handoff HANDOFF_DESIGN=frozen` packs release 1.0's views into `build/handoff_frozen/`. `doc/integration.rst` tells an integrator how to place, feed, clock, time and test the block.
+`make handoff HANDOFF_RUN=NAME` packs the views into `build/handoff/`: the GDS, the seven-metal technology LEF and the block's LEF abstract, Liberty timing models at SS and FF (each written with its corner alone), the netlist with and without supply pins, SPEF at SS and FF, the SDC of both modes, and the IR report with the drop maps and the feed points. It fails unless sign-off judged exactly that database, GDS and SDC, and it checks the views against each other and the abstract's outline and pins against release 1.1's, shape for shape, before it writes the MANIFEST. Release 1.1's pins are kept as a list in `tests/cases/pins_release_1_1.txt`, written from its abstract by `checks/pin_list.py`. `doc/integration.rst` tells an integrator how to place, feed, clock, time and test the block.
 
-The views of release 1.1 were packed by `make handoff HANDOFF_RUN=route-12` from the ECO's results of run route-12 at commit e5d5475, and their views check passed, with 275 pins of the same shapes as the frozen design's abstract. The views of release 1.0 were packed from run route-11 at commit 8de9e17. The views are not committed.
+Release 1.2 has no packed views, since its run failed sign-off. The views of release 1.1 were packed by `make handoff HANDOFF_RUN=route-12` at commit e5d5475, and their views check passed with 275 pins. The views are not committed.
 
 ## Own checks
 
-These scripts cover the targets that `signoff` does not measure. Each has a target that runs it on a bad input, where it must fail. `make checks-selftest` runs those of the first five and of the views check, `make signoff` runs the via count's, and CI runs the floorplan check's. `make signoff` runs every check on the final results of both designs (`make eco-checks` runs scan shift, four-state on the patched RTL, GDS layers and SLVT share for the ECO), and `make handoff` runs the views check.
+These scripts cover the targets that `signoff` does not measure. Each has a target that runs it on a bad input, where it must fail. `make checks-selftest` runs those of the first five and of the views check, `make signoff` runs the via count's, and CI runs the floorplan check's. `make signoff` runs every check on the final results, and `make handoff` runs the views check.
 
 | Check | Target | Command | Bad input |
 |---|---|---|---|
@@ -100,8 +115,8 @@ These scripts cover the targets that `signoff` does not measure. Each has a targ
 | GDS layers | no shape on M8, M9, V7 or V8 | `make check-gds-layers` | a GDS with an M8 shape |
 | Vias of the DEF in the GDS | every via streamed | part of `make route-gds` | a GDS streamed from another folder |
 | Floorplan and scan settings of the placed design | macros, pin sides, chains, layers, outline | `make -f flow/flow.mk flow-check` | a flipped pyramid bank |
-| Hand-off views | same ports in LEF, Liberty and netlists; nothing above M7 in LEF and GDS; an ECO's pins as the frozen design's | `make check-views` | views with a missing port and an M8 shape, and a frozen abstract with one pin moved |
-| Nets of the ECO against the frozen design | added, removed, new connections, new wires only (reported, no bound) | part of `make eco` (`eco/rerouted.py`) | not applicable: a report, not a pass or fail |
+| Hand-off views | same ports in LEF, Liberty and netlists; nothing above M7 in LEF and GDS; outline and every pin shape as in release 1.1 | `make check-views` | views with a missing port and an M8 shape, and a pin list with one pin moved |
+| Power by group | the groups add up to sign-off's power table | `make power-groups` (in `make signoff`) | a table with an unknown instance, and one with a changed row (`make power-groups-bad`) |
 
 ## Tools
 
@@ -115,11 +130,12 @@ The build uses the tools installed on the design machine: `signoff` (the project
 | `make cases` | Regenerate `tests/cases/` from the model |
 | `make bench` | Sign-off lock, design and bench checks on the RTL |
 | `make place` | Synthesis, floorplan, power grid, scan swap and placement under `build/flow/` |
-| `make route` | Clock tree, routing, timing ECO, fill, GDS, routed timing and picture under `build/route/` |
+| `make route` | Clock tree, routing, timing ECO, power recovery, fill, GDS, routed timing and picture under `build/route/` |
 | `make route-risks` | Slack of the known-risk paths at SS from the final database |
-| `make eco` | ECO 1 on the frozen design's final database, to GDS, timing and picture under `build/eco1/` |
-| `make signoff` | Everything from the checkout to GDS, ECO 1 included, then `signoff run` on both designs and every own check |
-| `make handoff HANDOFF_RUN=NAME` | The hand-off views of release 1.1 under `build/handoff/` |
+| `make signoff` | Everything from the checkout to GDS, then `signoff run` and every own check (`SIGNOFF_FLAGS=--release` or `--record` passes on) |
+| `make power-groups` | Power by group from sign-off's power table |
+| `make handoff HANDOFF_RUN=NAME` | The hand-off views under `build/handoff/` |
+| `make formal-survivors` | Proofs of the two mutation survivors (outside CI) |
 | `make ci` | Everything CI runs (`.ci/run` calls it on a clean checkout) |
 
 The test command is `bash .ci/run`. It prints one line per step and ends with `ci: N passed, N failed`.
