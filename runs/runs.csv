@@ -35,3 +35,4 @@ power-2,b33afe8 to d8a76fd,ECO round 2 (stopped),17.1,0.0,-10.4,0,0,,"trial of t
 route-13,1ec70da (ECO from d8a76fd and f531083),sign-off (stopped),10.7,0.0,10.6,0,0,,"baseline of release 1.2, the folded design on release 1.1's flow: ECO round 1 stopped with RSZ-0074, the same-session sizing repair then left a half-made move and round 2 in one session stopped with EST-0104; round 2 in a new session ended clean; signoff FAIL equiv (14 registers of lane 19) and ERROR power (gate-level workload fails); no power figure"
 ci-11,ad57db7,place,,,,,,,"clean clone, bash .ci/run with an empty HOME, beside the release run: 9 passed, 0 failed in 10 min 26 s"
 route-14,f531083 (ECO round 2 resumed),sign-off,12.1,0.0,9.7,0,0,8550,"release run of 1.2: make signoff --record on a clean clone; round 2 of the ECO killed by the out-of-memory killer and resumed from its input; SIGNOFF FAIL 24 passed, failed clocks (slew 128.9 ps at TT), equiv, rtl and gatesim (chain reorder moved a shared buffer, u_register_file.rsp_rdata[0]); goals 8 of 8: 80.2 mW, clock 3.81 mW; IR 1.51%; SLVT 3.16%"
+ci-12,21acf93,place,,,,,,,"clean clone, bash .ci/run with an empty HOME: 9 passed, 0 failed in 9 min 40 s"

@@ -94,7 +94,7 @@ The two mutants that survive the mutation check leave every output port unchange
 * `make power-groups` books combinational cells to the unit of the registers that their outputs reach first, so the adder trees that end in activation registers count as MAC array logic or activation logic by that rule, not by their RTL unit.
 * The bench runs at 32 lanes only.
 
-CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. Its last run, from a clean clone of commit ad57db7 with an empty HOME, passed all 9 steps in 10 min 26 s (`runs/runs.csv`, row ci-11). The later commits change route-stage scripts that CI does not run, records and documents.
+CI (`bash .ci/run`) runs the model tests, the own checks' self tests, the four-state check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the early sign-off of the placed database, the outline check and the SLVT share of the synthesized netlist. Its last run, from a clean clone of commit 21acf93 with an empty HOME, passed all 9 steps in 9 min 40 s (`runs/runs.csv`, row ci-12).
 
 ## Hand-off views
 
