@@ -139,7 +139,7 @@ A tile passes through four phases. Only the load of the next tile overlaps the u
 1. Load. The input stage writes the 6W + 128 feature words into the left, right and context memories.
 2. Correlation. It starts when the tile's left and right words are loaded and the array has finished the previous tile's last update. Each cycle the array forms the correlation of one pixel at two disparities (2k and 2k+1), so a pixel takes 32 cycles. Arrays of fewer than 32 lanes keep product-only lanes up to 32 for the correlation, so a tile takes 64W cycles at every lane count. The pooler writes one octet per bank per pixel.
 3. Update. It starts when the correlation is done, the context words are loaded and the previous tile's last output word has been taken. Each pixel iteration occupies a slot of 2880 / LANES + 1 cycles (91 at 32 lanes): the R, Z and Q gates, P passes of T beats each, then one beat of the disparity head for the previous pixel. Pixels follow one another with no idle cycle, iteration after iteration. The lookup, hidden-state and context reads for the next pixel run during the current slot.
-4. Output. Each pixel's word is read from the disparity memory after its last update and sent. While ``disp_ready`` is high, the words leave one slot apart.
+4. Output. Each pixel's word is read from the disparity memory after its last update and sent. While ``disp_ready`` is high, the words leave one slot apart, and the last word of a tile 13 cycles after the one before it.
 
 At 32 lanes a tile of W columns and N iterations takes 64W + 182 N W cycles plus up to 200 cycles of fill and drain. A row pair of a 128-column and a 32-column tile at eight iterations takes 243,200 cycles plus fill and drain. The required 70 frames/s at 160 by 120 allows 252,380 cycles for a row pair at 1.06 GHz.
 

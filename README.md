@@ -8,7 +8,7 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 
 ## Release 1.2
 
-Release 1.2 is a respin of release 1.1 for power, with the same function, cycle counts, outline, pins and feed points. It takes release 1.1's change of the disparity word into the RTL, which release 1.1 made as an ECO, and it adds four measures, each judged on the stage that it changes before the full run (specification, section Power):
+Release 1.2 is a respin of release 1.1 for power, with the same cycle counts, outline, pins and feed points, and it mends two faults of release 1.1 at the disparity port and in STATUS (interface, section Changes in release 1.2). It takes release 1.1's change of the disparity word into the RTL, which release 1.1 made as an ECO, and it adds four measures, each judged on the stage that it changes before the full run (specification, section Power):
 
 * Clock gates on twelve register groups that load rarely, 1,660 flops in the activation unit and the sequencer (`runs/power-1.rst`).
 * A clock tree of leaf clusters sized by level from BUFx4 to BUFx12, with every register on a leaf net, in place of 881 BUFx12 leaf buffers of 9.6 registers each (`runs/tree-2.rst`). The clusters were judged at 30 registers within 40 um and hold 16 within 20 um since trial tree-3, because leaf nets run on M2 and M3 (`runs/tree-3.rst`).
