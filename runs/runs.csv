@@ -42,6 +42,7 @@ tap-1,51cec20 (launch tap of 23ec8f4),global route,-22.2,-70.1,4.2,0,,,"clock ta
 ci-14,23ec8f4,place,,,,,,,"clean clone, bash .ci/run with an empty HOME, beside the release run route-16: 9 passed, 0 failed in 30 min 35 s"
 ci-15,fdfd9db,place,,,,,,,"clean clone, bash .ci/run with an empty HOME, beside the release run route-16: 9 passed, 0 failed in 18 min 53 s"
 ci-16,dba18ad,place,,,,,,,"clean clone, bash .ci/run with an empty HOME, beside the release run route-19: 9 passed, 0 failed in 24 min 34 s"
+ci-17,17e874d,place,,,,,,,"clean clone, bash .ci/run with an empty HOME: 9 passed, 0 failed in 20 min 15 s"
 route-15,b2b828d,ECO round 2,-60.5,-2446,10.3,0,0,,"second release run of 1.2: every failing setup path from u_mac_array.product_first, whose clock arrived 114 ps after the accumulators'; machine replaced before recovery, finishing and sign-off"
 route-16,fdfd9db (ECO and later stages from e734023),sign-off,12.0,0.0,0.7,0,0,8643,"clean to the detailed route (-21.5 ps); ECO stopped by DRT-0222 (tap left without loads), then -54.3 and -78.2 ps after round 1 (hold cells in product_first's buffer tree); finished as a trial from e734023: SIGNOFF FAIL 25 passed, clocks (slew 75.7 ps at TT) and goals (hold 0.7 ps at FF)"
 route-17,56ce103,place,,,,,,,"clean clone, stopped in placement: its ECO would have repeated route-16's second attempt"
